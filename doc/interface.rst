@@ -491,7 +491,8 @@ A configuration packet takes effect in two steps:
    earlier keep theirs for every pass.
 
 A packet with format code 3 is dropped at entry, sets ``sts_error`` and changes
-nothing, enables included. An instruction slot for a hart that is disabled when
+nothing, enables included. When both slots of one beat write the enables,
+the packet of hart 1 wins. An instruction slot for a hart that is disabled when
 its beat enters the queues is dropped and sets ``sts_error``. Slots already
 queued for a hart still issue after it is disabled.
 
@@ -522,8 +523,12 @@ these hold:
 * Its halves are free. In split mode hart 0 uses the low half and hart 1 the
   high half. A full-width instruction uses both, and waits until the other hart
   has no pass or second read pending. It then issues ahead of a new instruction
-  of the other hart, which stalls. When both harts offer a full-width
-  instruction, they take turns, starting with hart 0 after reset.
+  of the other hart, which stalls. The width bit counts for every instruction,
+  ``NOP`` and ``VACC`` included, and the first cycle of a full-width pair
+  counts as a full-width start. A turn bit, at hart 0 after reset, passes to
+  the other hart whenever a full-width instruction starts. When both harts can
+  start a full-width instruction in one cycle, the hart that holds the turn
+  starts.
 * Its write port is free. An instruction that writes a vector register of
   parity p does not issue in a cycle that a load has reserved for parity p
   (see Loads).
@@ -545,8 +550,9 @@ Passes 1 to n-1 take the following cycles of the same hart, and a ``VMUL`` pass
 waits where a load has reserved its write parity. A full-width multiply holds
 both halves for all its passes.
 
-An illegal span issues as above, writes nothing and sets ``sts_error`` when
-it issues.
+An instruction with an illegal span keeps every issue rule of its operation
+(sources, halves, pair, write port), writes nothing, holds no scoreboard entry
+and sets ``sts_error`` when it issues.
 
 Pipeline
 --------
@@ -668,7 +674,8 @@ pair do not raise it.
 
 ``sts_busy[h]`` is high in cycle C+1 when, in cycle C, hart h had a valid slot
 in the link register, an entry in its queue, a pass or second read pending, or
-an instruction or configuration packet issued in cycles C-6 to C.
+an instruction, multiply pass or configuration packet issued in cycles C-6
+to C.
 
 ``sts_hart_en`` shows the enables as they change when beats enter the queues.
 

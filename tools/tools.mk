@@ -1,0 +1,19 @@
+# Tool commands
+
+THREADS ?= 8
+export THREADS
+
+SYNTH_VERSION := gatesyn --version
+PNR_VERSION := laypnr --version
+SIM_VERSION := poppy --version
+EQUIV_VERSION := eqcheck --version
+
+# Synthesis reads its settings and paths from the environment
+SYNTH = gatesyn tools/synth.tcl
+
+# Place and route runs one Tcl script a stage
+PNR = laypnr -exit -no_splash -threads $(THREADS)
+
+# Simulation and equivalence
+SIM = poppy sim
+EQUIV = eqcheck --config

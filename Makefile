@@ -1,0 +1,94 @@
+# Leeward-VIU build
+
+include tools/tools.mk
+
+.DEFAULT_GOAL := place
+
+BUILD_DIR ?= build/flow
+RTL_DIR ?= rtl
+export RTL_DIR
+export FLOW_HOME ?= /opt/orfs/flow
+export PLATFORM_DIR := $(BUILD_DIR)/platform
+export RESULTS_DIR := $(BUILD_DIR)/results
+export REPORTS_DIR := $(BUILD_DIR)/reports
+LOG_DIR := $(BUILD_DIR)/logs
+HASH_DIR := $(BUILD_DIR)/hash
+
+CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
+RTL := $(sort $(wildcard $(RTL_DIR)/*.v))
+LOAD := flow/load.tcl flow/settings/synthesis.tcl
+
+# Content stamps, which change only when a file's content does
+stamps = $(patsubst %,$(HASH_DIR)/%.sha256,$(1))
+
+$(HASH_DIR)/%.sha256: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $* > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+FORCE:
+
+# Run one stage with its log and run time
+define run_stage
+	@mkdir -p $(LOG_DIR) $(RESULTS_DIR) $(REPORTS_DIR)
+	@echo "$(1): running, log in $(LOG_DIR)/$(1).log"
+	@start=$$(date +%s); \
+	$(2) > $(LOG_DIR)/$(1).log 2>&1 || { echo "$(1): failed, see $(LOG_DIR)/$(1).log"; exit 1; }; \
+	echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(LOG_DIR)/stage_times.txt
+endef
+
+.PHONY: setup synth floorplan power-grid scan-swap global-place scan-stitch place check-floorplan print-pnr tools-check
+
+setup: $(RESULTS_DIR)/0_setup.done
+synth: $(RESULTS_DIR)/1_synth.v
+floorplan: $(RESULTS_DIR)/2_1_floorplan.odb
+power-grid: $(RESULTS_DIR)/2_2_power_grid.odb
+scan-swap: $(RESULTS_DIR)/3_scan_swap.odb
+global-place: $(RESULTS_DIR)/4_1_global_place.odb
+scan-stitch: $(RESULTS_DIR)/4_2_scan_stitch.odb
+place: $(RESULTS_DIR)/4_3_place.odb
+
+$(RESULTS_DIR)/0_setup.done: $(call stamps,flow/setup.tcl)
+	$(call run_stage,0_setup,tclsh flow/setup.tcl $(PLATFORM_DIR))
+	@touch $@
+
+$(RESULTS_DIR)/1_synth.v: $(RESULTS_DIR)/0_setup.done \
+		$(call stamps,tools/synth.tcl flow/settings/synthesis.tcl $(CONSTRAINTS) $(RTL))
+	$(call run_stage,1_synth,$(SYNTH))
+
+$(RESULTS_DIR)/2_1_floorplan.odb: $(RESULTS_DIR)/1_synth.v \
+		$(call stamps,flow/floorplan.tcl flow/settings/floorplan.tcl $(LOAD) $(CONSTRAINTS))
+	$(call run_stage,2_1_floorplan,$(PNR) flow/floorplan.tcl)
+
+$(RESULTS_DIR)/2_2_power_grid.odb: $(RESULTS_DIR)/2_1_floorplan.odb \
+		$(call stamps,flow/power_grid.tcl flow/settings/power_grid.tcl $(LOAD))
+	$(call run_stage,2_2_power_grid,$(PNR) flow/power_grid.tcl)
+
+$(RESULTS_DIR)/3_scan_swap.odb: $(RESULTS_DIR)/2_2_power_grid.odb \
+		$(call stamps,flow/scan_swap.tcl flow/settings/scan.tcl $(LOAD))
+	$(call run_stage,3_scan_swap,$(PNR) flow/scan_swap.tcl)
+
+$(RESULTS_DIR)/4_1_global_place.odb: $(RESULTS_DIR)/3_scan_swap.odb \
+		$(call stamps,flow/global_place.tcl flow/settings/placement.tcl flow/settings/floorplan.tcl $(LOAD) $(CONSTRAINTS))
+	$(call run_stage,4_1_global_place,$(PNR) flow/global_place.tcl)
+
+$(RESULTS_DIR)/4_2_scan_stitch.odb: $(RESULTS_DIR)/4_1_global_place.odb \
+		$(call stamps,flow/scan_stitch.tcl flow/settings/scan.tcl $(LOAD))
+	$(call run_stage,4_2_scan_stitch,$(PNR) flow/scan_stitch.tcl)
+
+$(RESULTS_DIR)/4_3_place.odb: $(RESULTS_DIR)/4_2_scan_stitch.odb \
+		$(call stamps,flow/place.tcl flow/settings/placement.tcl flow/settings/floorplan.tcl $(LOAD) $(CONSTRAINTS))
+	$(call run_stage,4_3_place,$(PNR) flow/place.tcl)
+
+# Hold the placed design to the floorplan and scan targets
+check-floorplan: $(RESULTS_DIR)/4_3_place.odb
+	PNR="$(PNR)" scripts/check_floorplan.sh $(RESULTS_DIR)/4_3_place.odb
+
+print-pnr:
+	@echo $(PNR)
+
+tools-check:
+	@$(SYNTH_VERSION)
+	@$(PNR_VERSION)
+	@$(SIM_VERSION)
+	@$(EQUIV_VERSION)

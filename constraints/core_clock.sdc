@@ -1,0 +1,5 @@
+# Core clock, 1.1 GHz
+
+create_clock -name core_clk -period 909 [get_ports clk]
+set_clock_uncertainty -setup 27 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]

@@ -1,0 +1,41 @@
+# Power grid
+
+set input_db 2_1_floorplan.odb
+source flow/load.tcl
+source flow/settings/power_grid.tcl
+
+# Connect every supply pin
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Build rails, straps and the mesh, with the supply pins on M9
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width $mesh_m7_width -pitch $mesh_pitch -offset 1.0
+add_pdn_stripe -grid core -layer M8 -width $mesh_top_width -pitch $top_mesh_pitch -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width $mesh_top_width -pitch $top_mesh_pitch -offset 2.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# Space the V6 and V8 cuts to the deck's rules, which the default arrays break
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Strap every macro on M5 down to its M4 supply pins
+define_pdn_grid -name macros -macro -cells $macro_master -voltage_domains CORE -halo 0.5
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch $macro_strap_pitch -offset 0.3
+add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
+
+pdngen
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_db $results_dir/2_2_power_grid.odb

@@ -1,0 +1,11 @@
+# Synthesis settings
+
+# Size the multiplier array by the cell count of the first synthesis
+set mul_lanes 16
+
+set vt_flavours {L R SL}
+set slvt_share_max 0.35
+set macro_master fakeregfile_64x64
+
+# Bar the weakest cells for pin access, and every flop without a scan twin
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDF* DHL* DLL*}

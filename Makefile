@@ -92,3 +92,15 @@ tools-check:
 	@$(PNR_VERSION)
 	@$(SIM_VERSION)
 	@$(EQUIV_VERSION)
+
+# Unit tests and the four-state reset check
+export VIU_SIM := $(SIM)
+
+.PHONY: unit-tests reset-x
+
+unit-tests:
+	tests/unit/run_macro_model.sh
+	VIU_MUL_LANES=16 tests/unit/run_exec.sh
+
+reset-x:
+	tests/xcheck/run_reset_x.sh

@@ -1,7 +1,11 @@
 # Synthesis settings
 
 # Size the multiplier array by the cell count of the first synthesis
+# A build can set MUL_LANES to count another size, as the sizing rule needs.
 set mul_lanes 16
+if {[info exists ::env(MUL_LANES)]} {
+    set mul_lanes $::env(MUL_LANES)
+}
 
 set vt_flavours {L R SL}
 set slvt_share_max 0.35

@@ -1,0 +1,51 @@
+Runs
+====
+
+Each row is a run that decided something. Slacks are at SS in mode ``func``,
+with scan flops, clock gates, 5% derates and the specification's uncertainty,
+and with ideal clocks before the clock tree. The record of each run is in the
+file named in the last column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - first synthesis, 16 and 32 multipliers
+     - 9d735a9
+     - synthesis
+     - -3 (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 15,387 at 16
+     - ``001_first_synthesis.rst``
+   * - trial placement
+     - working tree before 0ab673c
+     - placement
+     - -18.0
+     - -43.7
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - ``002_trial_placement.rst``
+   * - placement
+     - 9d735a9
+     - placement
+     - +6.6
+     - 0
+     - not run
+     - not run
+     - not run
+     - 17,099
+     - ``003_placement.rst``

@@ -80,6 +80,17 @@ $(RESULTS_DIR)/4_3_place.odb: $(RESULTS_DIR)/4_2_scan_stitch.odb \
 		$(call stamps,flow/place.tcl flow/settings/placement.tcl flow/settings/floorplan.tcl $(LOAD) $(CONSTRAINTS))
 	$(call run_stage,4_3_place,$(PNR) flow/place.tcl)
 
+LOAD_CORNERS := flow/load_corners.tcl flow/settings/synthesis.tcl flow/stage_timing.tcl
+CLOCK_SETTINGS := flow/settings/clock_tree.tcl flow/settings/floorplan.tcl flow/settings/placement.tcl
+
+.PHONY: clock-tree
+
+clock-tree: $(RESULTS_DIR)/5_1_clock_tree.odb
+
+$(RESULTS_DIR)/5_1_clock_tree.odb: $(RESULTS_DIR)/4_3_place.odb \
+		$(call stamps,flow/clock_tree.tcl $(CLOCK_SETTINGS) $(LOAD_CORNERS) $(CONSTRAINTS))
+	$(call run_stage,5_1_clock_tree,$(PNR) flow/clock_tree.tcl)
+
 # Hold the placed design to the floorplan and scan targets
 check-floorplan: $(RESULTS_DIR)/4_3_place.odb
 	PNR="$(PNR)" scripts/check_floorplan.sh $(RESULTS_DIR)/4_3_place.odb
@@ -104,3 +115,19 @@ unit-tests:
 
 reset-x:
 	tests/xcheck/run_reset_x.sh
+
+# Netlists of the layout databases and the scan shift check
+NETLIST_DIR := build/scan_shift
+NETLIST ?= $(NETLIST_DIR)/4_3_place.v
+
+.PHONY: netlist-placed scan-shift
+
+netlist-placed: $(NETLIST_DIR)/4_3_place.v
+
+$(NETLIST_DIR)/%.v: THREADS = 4
+$(NETLIST_DIR)/%.v: $(RESULTS_DIR)/%.odb scripts/write_netlist.tcl
+	@mkdir -p $(@D)
+	NETLIST_DB=$< NETLIST_OUT=$@ $(PNR) scripts/write_netlist.tcl
+
+scan-shift: $(NETLIST)
+	SCAN_RECORD=$(RESULTS_DIR) tests/scan/run_scan_shift.sh $(NETLIST)

@@ -16,4 +16,9 @@ PNR = laypnr -exit -no_splash -threads $(THREADS)
 
 # Simulation and equivalence
 SIM = poppy sim
+SIM_RUN = $(CURDIR)/tools/simulate.sh
 EQUIV = eqcheck --config
+
+# Pictures of a layout, and the GDS merge
+VIEWER = openroad -exit -no_splash -threads $(THREADS)
+GDS_MERGE = klayout -zz -r

@@ -37,7 +37,7 @@ define run_stage
 	echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(LOG_DIR)/stage_times.txt
 endef
 
-.PHONY: setup synth floorplan power-grid scan-swap global-place scan-stitch place check-floorplan print-pnr tools-check
+.PHONY: setup synth floorplan power-grid scan-swap global-place scan-stitch place check-floorplan print-pnr print-viewer tools-check
 
 setup: $(RESULTS_DIR)/0_setup.done
 synth: $(RESULTS_DIR)/1_synth.v
@@ -83,13 +83,54 @@ $(RESULTS_DIR)/4_3_place.odb: $(RESULTS_DIR)/4_2_scan_stitch.odb \
 LOAD_CORNERS := flow/load_corners.tcl flow/settings/synthesis.tcl flow/stage_timing.tcl
 CLOCK_SETTINGS := flow/settings/clock_tree.tcl flow/settings/floorplan.tcl flow/settings/placement.tcl
 
-.PHONY: clock-tree
+.PHONY: clock-tree global-route detail-route finish gds
 
 clock-tree: $(RESULTS_DIR)/5_1_clock_tree.odb
+global-route: $(RESULTS_DIR)/5_2_global_route.odb
+detail-route: $(RESULTS_DIR)/5_3_detail_route.odb
+finish: $(RESULTS_DIR)/6_final.odb
+gds: $(RESULTS_DIR)/6_final.gds
 
 $(RESULTS_DIR)/5_1_clock_tree.odb: $(RESULTS_DIR)/4_3_place.odb \
 		$(call stamps,flow/clock_tree.tcl $(CLOCK_SETTINGS) $(LOAD_CORNERS) $(CONSTRAINTS))
 	$(call run_stage,5_1_clock_tree,$(PNR) flow/clock_tree.tcl)
+
+$(RESULTS_DIR)/5_2_global_route.odb: $(RESULTS_DIR)/5_1_clock_tree.odb \
+		$(call stamps,flow/global_route.tcl flow/settings/routing.tcl $(CLOCK_SETTINGS) $(LOAD_CORNERS) $(CONSTRAINTS))
+	$(call run_stage,5_2_global_route,$(PNR) flow/global_route.tcl)
+
+$(RESULTS_DIR)/5_3_detail_route.odb: $(RESULTS_DIR)/5_2_global_route.odb \
+		$(call stamps,flow/detail_route.tcl flow/settings/routing.tcl $(CLOCK_SETTINGS) $(LOAD_CORNERS) $(CONSTRAINTS))
+	$(call run_stage,5_3_detail_route,$(PNR) flow/detail_route.tcl)
+
+$(RESULTS_DIR)/6_final.odb: $(RESULTS_DIR)/5_3_detail_route.odb \
+		$(call stamps,flow/finish.tcl flow/settings/routing.tcl $(CLOCK_SETTINGS) $(LOAD_CORNERS) $(CONSTRAINTS))
+	$(call run_stage,6_finish,$(PNR) flow/finish.tcl)
+
+$(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/6_final.v: $(RESULTS_DIR)/6_final.odb
+
+# Merge the cell layouts into the final layout; the macros have none
+LAYOUT_VIEWS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach flavour,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+	$(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+CELL_LAYOUTS = $(foreach flavour,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+
+$(RESULTS_DIR)/6_final.gds: $(RESULTS_DIR)/6_final.def $(call stamps,flow/merge_gds.py)
+	$(call run_stage,6_gds,$(GDS_MERGE) flow/merge_gds.py -rd layout=$(RESULTS_DIR)/6_final.def \
+		-rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(LAYOUT_VIEWS)" -rd gds="$(CELL_LAYOUTS)" \
+		-rd allow_empty='fakeregfile_.*' -rd out=$@)
+
+# Reports and the picture of the final layout
+.PHONY: clock-report check-final layout-picture
+
+clock-report: $(RESULTS_DIR)/6_final.odb
+	PNR="$(PNR)" scripts/clock_report.sh $<
+
+check-final: $(RESULTS_DIR)/6_final.odb
+	PNR="$(PNR)" scripts/check_floorplan.sh $<
+
+layout-picture: $(RESULTS_DIR)/6_final.def
+	VIEWER="$(VIEWER)" scripts/layout_picture.sh $< doc/layout.png
 
 # Hold the placed design to the floorplan and scan targets
 check-floorplan: $(RESULTS_DIR)/4_3_place.odb
@@ -98,6 +139,9 @@ check-floorplan: $(RESULTS_DIR)/4_3_place.odb
 print-pnr:
 	@echo $(PNR)
 
+print-viewer:
+	@echo $(VIEWER)
+
 tools-check:
 	@$(SYNTH_VERSION)
 	@$(PNR_VERSION)
@@ -105,7 +149,7 @@ tools-check:
 	@$(EQUIV_VERSION)
 
 # Unit tests and the four-state reset check
-export VIU_SIM := $(SIM)
+export VIU_SIM := $(SIM_RUN)
 
 .PHONY: unit-tests reset-x
 
@@ -131,3 +175,28 @@ $(NETLIST_DIR)/%.v: $(RESULTS_DIR)/%.odb scripts/write_netlist.tcl
 
 scan-shift: $(NETLIST)
 	SCAN_RECORD=$(RESULTS_DIR) tests/scan/run_scan_shift.sh $(NETLIST)
+
+# Equivalence of a netlist with the RTL
+include tools/equiv.mk
+
+EQUIV_DIR := build/equiv
+EQUIV_NETLIST ?= $(RESULTS_DIR)/1_synth.v
+EQUIV_STAGES ?= $(RESULTS_DIR)/1_synth_stages
+EQUIV_NAME ?= $(basename $(notdir $(EQUIV_NETLIST)))
+
+.PHONY: equiv equiv-fault equiv-placed
+
+equiv: $(EQUIV_NETLIST) $(RESULTS_DIR)/1_synth.v
+	$(EQUIV_RUN) $(EQUIV_NETLIST) $(EQUIV_DIR)/$(EQUIV_NAME) $(EQUIV_STAGES)
+
+# The check has to fail on a copy with one gate changed
+equiv-fault: $(EQUIV_NETLIST) $(RESULTS_DIR)/1_synth.v
+	$(EQUIV_FAULT_RUN) $(EQUIV_NETLIST) $(EQUIV_DIR)/faults/$(EQUIV_NAME).v $(EQUIV_DIR)/fault_$(EQUIV_NAME) $(EQUIV_STAGES)
+
+equiv-placed:
+	$(MAKE) equiv EQUIV_NETLIST=$(EQUIV_DIR)/netlists/4_3_place.v
+
+$(EQUIV_DIR)/netlists/%.v: THREADS = 4
+$(EQUIV_DIR)/netlists/%.v: $(RESULTS_DIR)/%.odb scripts/write_netlist.tcl
+	@mkdir -p $(@D)
+	NETLIST_DB=$< NETLIST_OUT=$@ $(PNR) scripts/write_netlist.tcl

@@ -90,8 +90,8 @@ check_netlist() {
     echo tests/scan/scan_shift_tb.sv
   } > "$dir/files.f"
   echo "scan_shift: $name: simulating the shift"
-  timeout 600 "${simulator[@]}" --threads "$threads" -I "$dir" -f "$dir/files.f" \
-    --top scan_shift_tb --seed 1 > "$dir/sim.log" 2>&1
+  SIM_THREADS=$threads timeout 600 "${simulator[@]}" "$dir/files.f" scan_shift_tb \
+    +incdir+"$dir" > "$dir/sim.log" 2>&1
   status=$?
   grep -E "cycles of|done," "$dir/sim.log"
   if [ "$status" -gt 1 ] || ! grep -q "^scan_shift: done," "$dir/sim.log" \

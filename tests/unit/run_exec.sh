@@ -13,7 +13,7 @@ jobs=4
 failures=0
 
 # Check both simulators
-# VIU_SIM holds the whole four-state simulator command, thread setting included.
+# VIU_SIM runs one four-state simulation: LIST TOP [NAME=VALUE] [+PLUSARG].
 if [ -z "${VIU_SIM:-}" ]; then
   echo "FAIL: VIU_SIM does not name the four-state simulator command" >&2
   exit 2
@@ -86,8 +86,8 @@ for size in $sizes; do
   echo "SIZE MUL_LANES=$size seed=$seed"
 
   # Simulate in four states
-  run "four_state_$size" "${sim_command[@]}" -f "$build/files.f" --top exec_tb \
-    -GMUL_LANES="$size" -GRANDOM_CYCLES="$random_cycles" +seed="$seed"
+  run "four_state_$size" "${sim_command[@]}" "$build/files.f" exec_tb \
+    MUL_LANES="$size" RANDOM_CYCLES="$random_cycles" +seed="$seed"
 
   # Simulate in two states
   echo "BUILD verilator_$size"

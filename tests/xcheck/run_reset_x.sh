@@ -26,7 +26,7 @@ run_check() {
   local list=$2
   local log=$build/$name.log
   echo "reset_x: running on $name"
-  if timeout 600 $VIU_SIM -f "$list" --top reset_x_tb --seed 1 > "$log" 2>&1 && grep -q "reset_x: PASS" "$log"; then
+  if timeout 600 $VIU_SIM "$list" reset_x_tb > "$log" 2>&1 && grep -q "reset_x: PASS" "$log"; then
     echo "reset_x: $name passed"
     return 0
   fi

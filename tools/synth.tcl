@@ -40,7 +40,11 @@ set clock_gates [get_cells -hierarchical *.u_icg]
 puts "synthesis: [llength $clock_gates] clock gates kept"
 set_dont_touch $clock_gates
 
-synthesize
+# Synthesize with the stages for the equivalence check
+# The stages leave the netlist byte for byte as it is. Clearing their folder first keeps a stale stage out of the hints.
+set stages_dir $results_dir/1_synth_stages
+file delete -force $stages_dir
+synthesize -stages $stages_dir
 report_results
 
 # Write the netlist and cell counts

@@ -1,0 +1,1643 @@
+// Leeward-VIU top-level testbench
+
+`timescale 1ns/1ps
+
+module leeward_viu_tb;
+
+  import viu_model_pkg::*;
+
+  localparam int MUL_LANES       = 16;
+  localparam int WATCHDOG_CYCLES = 40000;
+  localparam int NO_CYCLE        = -1000000;
+
+  // ports
+  logic         clk;
+  logic         rst_n;
+  logic         scan_en;
+  logic [15:0]  scan_in;
+  wire  [15:0]  scan_out;
+  logic         bnd_valid;
+  wire          bnd_ready;
+  logic [95:0]  bnd_data;
+  wire  [1:0]   sts_issue;
+  wire  [1:0]   sts_busy;
+  wire  [1:0]   sts_hart_en;
+  wire          sts_error;
+  logic         ld_valid;
+  wire          ld_ready;
+  logic         ld_hart;
+  logic [5:0]   ld_reg;
+  logic [511:0] ld_data;
+  wire  [1:0]   st_valid;
+  wire  [23:0]  st_addr;
+  wire  [511:0] st_data;
+
+  leeward_viu dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out),
+    .bnd_valid   (bnd_valid),
+    .bnd_ready   (bnd_ready),
+    .bnd_data    (bnd_data),
+    .sts_issue   (sts_issue),
+    .sts_busy    (sts_busy),
+    .sts_hart_en (sts_hart_en),
+    .sts_error   (sts_error),
+    .ld_valid    (ld_valid),
+    .ld_ready    (ld_ready),
+    .ld_hart     (ld_hart),
+    .ld_reg      (ld_reg),
+    .ld_data     (ld_data),
+    .st_valid    (st_valid),
+    .st_addr     (st_addr),
+    .st_data     (st_data)
+  );
+
+  localparam logic [47:0] EMPTY = 48'h0;
+
+  // stimulus records
+  typedef struct {
+    logic [95:0] data;
+    int          not_before;
+    int          delay0;
+    int          delay1;
+    int          load_index;
+    int          load_offset;
+    int          second_index;
+    int          second_offset;
+    int          segment;
+  } beat_t;
+
+  typedef struct {
+    bit     is_config;
+    instr_t ins;
+    int     format;
+    bit     round;
+    bit     saturate;
+    int     avail;
+    int     issue;
+    int     expect_issue;
+    int     segment;
+  } entry_t;
+
+  typedef struct {
+    int           hart;
+    int           index;
+    logic [511:0] data;
+    int           not_before;
+    bit           probe;
+    int           first_offer;
+    int           transfer;
+    bit           claimed;
+  } load_t;
+
+  // stimulus queues and generators
+  class viu_stimulus;
+
+    longint unsigned prng;
+    beat_t           beat_queue [$];
+    load_t           loads [$];
+    int              load_queue [$];
+    int              probes [$];
+
+    function new(int seed);
+      prng = 64'h9e37_79b9_7f4a_7c15 ^ (longint'(seed) * 64'h0000_0100_0000_01b3);
+    endfunction
+
+    // random numbers
+    function int unsigned random32();
+      prng ^= prng << 13;
+      prng ^= prng >> 7;
+      prng ^= prng << 17;
+      return prng[31:0] ^ prng[63:32];
+    endfunction
+
+    function int pick(int count);
+      return int'(random32() % count);
+    endfunction
+
+    function logic [511:0] random512();
+      logic [511:0] value;
+      for (int k = 0; k < 16; k++)
+        value[32*k +: 32] = random32();
+      return value;
+    endfunction
+
+    // slot encodings
+    function logic [47:0] slot_ins(int op, bit full, int vd, int vs1, int vs2, int pred, logic [18:0] imm);
+      instr_t ins;
+      ins.op = op;
+      ins.full = full;
+      ins.vd = vd;
+      ins.vs1 = vs1;
+      ins.vs2 = vs2;
+      ins.pred = pred;
+      ins.imm = imm;
+      return {2'b10, ins};
+    endfunction
+
+    function logic [18:0] alu_imm(int span, bit shuf_a, bit shuf_b, int shift, bit clear = 0);
+      logic [18:0] imm;
+      imm = '0;
+      imm[2:0] = span;
+      imm[3] = shuf_a;
+      imm[4] = shuf_b;
+      imm[5] = clear;
+      imm[10:6] = shift;
+      return imm;
+    endfunction
+
+    function logic [47:0] slot_cfg(int format, bit round, bit saturate, bit enable_write = 0, bit enable0 = 1,
+                                   bit enable1 = 1);
+      logic [47:0] slot;
+      slot = '0;
+      slot[47] = 1'b1;
+      slot[46] = 1'b1;
+      slot[45:44] = format;
+      slot[43] = round;
+      slot[42] = saturate;
+      slot[41] = enable_write;
+      slot[40] = enable0;
+      slot[39] = enable1;
+      return slot;
+    endfunction
+
+    // queue the stimulus
+    function void send(logic [47:0] slot0, logic [47:0] slot1, int not_before = 0, int delay0 = -1, int delay1 = -1,
+                       int segment = -1);
+      beat_t beat;
+      beat.data = {slot1, slot0};
+      beat.not_before = not_before;
+      beat.delay0 = delay0;
+      beat.delay1 = delay1;
+      beat.load_index = -1;
+      beat.load_offset = 0;
+      beat.second_index = -1;
+      beat.second_offset = 0;
+      beat.segment = segment;
+      beat_queue.push_back(beat);
+    endfunction
+
+    function int load(int hart, int index, logic [511:0] data, int not_before = 0, bit probe = 0);
+      load_t entry;
+      entry.hart = hart;
+      entry.index = index;
+      entry.data = data;
+      entry.not_before = not_before;
+      entry.probe = probe;
+      entry.first_offer = NO_CYCLE;
+      entry.transfer = NO_CYCLE;
+      entry.claimed = 0;
+      loads.push_back(entry);
+      load_queue.push_back(loads.size() - 1);
+      if (probe)
+        probes.push_back(loads.size() - 1);
+      return loads.size() - 1;
+    endfunction
+
+    // load released a fixed number of cycles after the last queued beat transfers
+    function void attach_load(int hart, int index, logic [511:0] data, int offset, bit probe);
+      int position;
+      position = load(hart, index, data, 1 << 30, probe);
+      if (beat_queue[beat_queue.size() - 1].load_index < 0) begin
+        beat_queue[beat_queue.size() - 1].load_index = position;
+        beat_queue[beat_queue.size() - 1].load_offset = offset;
+      end else begin
+        beat_queue[beat_queue.size() - 1].second_index = position;
+        beat_queue[beat_queue.size() - 1].second_offset = offset;
+      end
+    endfunction
+
+    // random instruction helpers
+    function int legal_span(int format, bit full);
+      int code;
+      do
+        code = pick(7);
+      while (!span_legal(OP_VBFLY, code, format, full));
+      return code;
+    endfunction
+
+    function int alu_op();
+      int ops [10] = '{OP_VADD, OP_VSUB, OP_VAND, OP_VOR, OP_VXOR, OP_VBFLY, OP_VSRA, OP_VSLL, OP_VADD, OP_VBFLY};
+      return ops[pick(10)];
+    endfunction
+
+    function logic [47:0] random_alu(int format, bit full, int vd, int vs1, int vs2, int pred);
+      return slot_ins(alu_op(), full, vd, vs1, vs2, pred,
+                      alu_imm(legal_span(format, full), pick(2), pick(2), pick(32)));
+    endfunction
+
+    function logic [47:0] store(bit full, int index, int addr);
+      return slot_ins(OP_VST, full, 0, index, 0, 0, 19'(addr));
+    endfunction
+
+  endclass
+
+  // run settings
+  real     period_ns;
+  string   test_name;
+  int      seed;
+
+  // bench state
+  viu_model model;
+  int       cycle;
+  int       errors;
+  int       checks;
+  bit       started;
+
+  viu_stimulus stim;
+  int          load_times [$];
+
+  bit       link_valid;
+  beat_t    link_beat;
+  int       link_transfer;
+  entry_t   hart_queue [2][$];
+  bit       enable [2];
+  bit       error_flag;
+
+  // scoreboard of the issue rules
+  int       writer_last [2][64];
+  int       compare_last [2][8];
+  int       last_entry_issue [2];
+  int       last_issue [2];
+  int       occupied_cycle [2][64];
+  bit       occupied_full [2][64];
+
+  // predictions for the next cycle
+  bit       expect_bnd_ready;
+  bit       expect_ld_ready;
+  logic [1:0] expect_busy;
+  logic [1:0] expect_hart_en;
+
+  // east port holding registers
+  logic [11:0]  hold_addr [2];
+  logic [255:0] hold_data [2];
+  logic [31:0]  hold_known [2];
+  int           store_issue [2][$];
+
+  // reset synchronizer as the bench follows it
+  bit       sync_first;
+  bit       sync_second;
+  bit       reset_n_previous;
+  bit       reset_fall;
+  bit       rst_n_at_edge;
+
+  // samples of this cycle
+  bit           sample_bnd_ready;
+  bit           sample_ld_ready;
+  logic [1:0]   sample_st_valid;
+
+  // figures
+  int       store_latency_max;
+  int       load_latency_max;
+  int       probe_count;
+  int       segment_first [8];
+  int       segment_last [8];
+  longint   segment_lanes [8];
+  longint   segment_macs [8];
+  int       segment_count [8];
+
+  // transfers in the first cycle after a reset
+  bit       first_after_reset;
+  int       beats_after_reset;
+  int       loads_after_reset;
+
+  // stimulus controls
+  bit       trace;
+  int       beat_throttle;
+  int       load_throttle;
+
+  // report a failed check
+  function automatic void fail(string text);
+    errors++;
+    if (errors <= 40)
+      $display("MISMATCH cycle %0d: %s", cycle, text);
+  endfunction
+
+  // operation classes
+  function automatic bit reads_vs1(int op);
+    return (op >= OP_VADD && op <= OP_VMAC) || op == OP_VCMPEQ || op == OP_VCMPLT || op == OP_VST;
+  endfunction
+
+  function automatic bit reads_vs2(int op);
+    return (op >= OP_VADD && op <= OP_VBFLY) || op == OP_VMUL || op == OP_VMAC || op == OP_VCMPEQ ||
+           op == OP_VCMPLT;
+  endfunction
+
+  function automatic bit writes_vd(int op);
+    return (op >= OP_VADD && op <= OP_VMUL) || op == OP_VACC;
+  endfunction
+
+  function automatic bit is_pair(instr_t ins);
+    return reads_vs1(ins.op) && reads_vs2(ins.op) && (ins.vs1[0] == ins.vs2[0]);
+  endfunction
+
+  // full-width exclusion between the harts
+  function automatic void occupy(int hart, int at, bit full);
+    int slot;
+    slot = ((at % 64) + 64) % 64;
+    if (occupied_cycle[1-hart][slot] == at && (full || occupied_full[1-hart][slot]))
+      fail($sformatf("hart %0d and hart %0d both use cycle %0d beside a full-width instruction", hart, 1 - hart,
+                     at));
+    if (occupied_cycle[hart][slot] == at)
+      occupied_full[hart][slot] = occupied_full[hart][slot] | full;
+    else
+      occupied_full[hart][slot] = full;
+    occupied_cycle[hart][slot] = at;
+  endfunction
+
+  // clear what the synchronized reset clears
+  function automatic void clear_state();
+    link_valid = 0;
+    for (int h = 0; h < 2; h++) begin
+      hart_queue[h].delete();
+      enable[h] = 1;
+      last_entry_issue[h] = NO_CYCLE;
+      last_issue[h] = NO_CYCLE;
+      for (int r = 0; r < 64; r++)
+        writer_last[h][r] = NO_CYCLE;
+      for (int p = 0; p < 8; p++)
+        compare_last[h][p] = NO_CYCLE;
+      for (int k = 0; k < 64; k++) begin
+        occupied_cycle[h][k] = NO_CYCLE;
+        occupied_full[h][k] = 0;
+      end
+      hold_addr[h] = '0;
+      hold_data[h] = '0;
+      hold_known[h] = '1;
+      store_issue[h].delete();
+    end
+    error_flag = 0;
+    load_times.delete();
+  endfunction
+
+  // instruction of hart h seen on sts_issue, issued in the previous cycle
+  function automatic void take_issue(int hart);
+    int     at;
+    entry_t entry;
+    instr_t ins;
+    int     earliest;
+    bit     legal;
+    bit     set_error;
+
+    at = cycle - 1;
+
+    // retire configuration packets ahead of it
+    while (hart_queue[hart].size() > 0 && hart_queue[hart][0].is_config) begin
+      entry = hart_queue[hart].pop_front();
+      if (entry.issue < 0 || entry.issue >= at)
+        fail($sformatf("hart %0d issued an instruction in cycle %0d with a configuration packet ahead of it",
+                       hart, at));
+      model.configure(hart, entry.format, entry.round, entry.saturate);
+      if (entry.issue > last_entry_issue[hart])
+        last_entry_issue[hart] = entry.issue;
+    end
+
+    if (hart_queue[hart].size() == 0) begin
+      fail($sformatf("sts_issue[%0d] with no instruction queued for hart %0d", hart, hart));
+      return;
+    end
+    entry = hart_queue[hart].pop_front();
+    ins = entry.ins;
+    legal = span_legal(ins.op, ins.imm[2:0], model.format[hart], ins.full);
+
+    // queue and order rules
+    earliest = is_pair(ins) ? entry.avail + 1 : entry.avail;
+    if (at < earliest)
+      fail($sformatf("hart %0d op %0d issued in cycle %0d, before it could leave the link (%0d)", hart, ins.op,
+                     at, earliest));
+    if (at <= last_entry_issue[hart] || (is_pair(ins) && at <= last_entry_issue[hart] + 1))
+      fail($sformatf("hart %0d op %0d issued in cycle %0d, too soon after the entry before it (%0d)", hart, ins.op,
+                     at, last_entry_issue[hart]));
+    if (model.pass_pending(hart) || model.last_pass_cycle(hart) >= at)
+      fail($sformatf("hart %0d op %0d issued in cycle %0d during the passes of a multiply", hart, ins.op, at));
+
+    // source rules
+    if (reads_vs1(ins.op) && at < writer_last[hart][ins.vs1] + 6)
+      fail($sformatf("hart %0d op %0d issued in cycle %0d reading v%0d written in cycle %0d", hart, ins.op, at,
+                     ins.vs1, writer_last[hart][ins.vs1]));
+    if (reads_vs2(ins.op) && at < writer_last[hart][ins.vs2] + 6)
+      fail($sformatf("hart %0d op %0d issued in cycle %0d reading v%0d written in cycle %0d", hart, ins.op, at,
+                     ins.vs2, writer_last[hart][ins.vs2]));
+    if (writes_vd(ins.op) && legal && at < compare_last[hart][ins.pred] + 2)
+      fail($sformatf("hart %0d op %0d issued in cycle %0d masked by p%0d from a compare of cycle %0d", hart,
+                     ins.op, at, ins.pred, compare_last[hart][ins.pred]));
+
+    // write port rule
+    if (writes_vd(ins.op) && legal && model.reserved(at, ins.vd[0]))
+      fail($sformatf("hart %0d op %0d writing v%0d issued in cycle %0d, which a load reserved", hart, ins.op,
+                     ins.vd, at));
+
+    // expected issue cycle
+    if (entry.expect_issue != NO_CYCLE && at != entry.expect_issue)
+      fail($sformatf("hart %0d op %0d issued in cycle %0d, expected in cycle %0d", hart, ins.op, at,
+                     entry.expect_issue));
+
+    // halves
+    occupy(hart, at, ins.full);
+    // A pair's first read is known to be the cycle before its issue unless a reservation there could have
+    // withheld the second read, so only that case is checked.
+    if (is_pair(ins) && !(writes_vd(ins.op) && model.reserved(at - 1, ins.vd[0])))
+      occupy(hart, at - 1, ins.full);
+
+    // Take the load latency over probe loads alone, whose reader is queued by T+1. A reader behind random
+    // traffic waits for that traffic, not for the load.
+    foreach (stim.probes[n]) begin
+      int k;
+      k = stim.probes[n];
+      if (!stim.loads[k].claimed && stim.loads[k].hart == hart && stim.loads[k].transfer != NO_CYCLE &&
+          stim.loads[k].transfer < at &&
+          ((reads_vs1(ins.op) && ins.vs1 == stim.loads[k].index) ||
+           (reads_vs2(ins.op) && ins.vs2 == stim.loads[k].index))) begin
+        stim.loads[k].claimed = 1;
+        if (at - stim.loads[k].first_offer > 1)
+          $display("bench: load of hart %0d v%0d offered in cycle %0d, taken in %0d, first read in %0d", hart,
+                   ins.vs1, stim.loads[k].first_offer, stim.loads[k].transfer, at);
+        if (at - stim.loads[k].first_offer > load_latency_max)
+          load_latency_max = at - stim.loads[k].first_offer;
+      end
+    end
+
+    // execute in the model
+    if (trace)
+      $display("trace %0d: hart %0d issued op %0d full %0d vd %0d vs1 %0d vs2 %0d imm %h in cycle %0d (entered %0d)",
+               cycle, hart, ins.op, ins.full, ins.vd, ins.vs1, ins.vs2, ins.imm, at, entry.avail);
+    set_error = model.issue(hart, ins, at);
+    if (set_error)
+      error_flag = 1;
+    if (legal && writes_vd(ins.op))
+      writer_last[hart][ins.vd] = at;
+    if (legal && (ins.op == OP_VCMPEQ || ins.op == OP_VCMPLT))
+      compare_last[hart][ins.vd[2:0]] = at;
+    if (ins.op == OP_VST) begin
+      if (ins.full) begin
+        store_issue[0].push_back(at);
+        store_issue[1].push_back(at);
+      end else begin
+        store_issue[hart].push_back(at);
+      end
+    end
+    last_entry_issue[hart] = at;
+    last_issue[hart] = at;
+
+    // segment figures
+    if (entry.segment >= 0) begin
+      int span_end;
+      span_end = at;
+      if (ins.op == OP_VMAC || ins.op == OP_VMUL)
+        span_end = at + pass_count(model.format[hart], MUL_LANES) - 1;
+      if (segment_first[entry.segment] == NO_CYCLE || at < segment_first[entry.segment])
+        segment_first[entry.segment] = at;
+      if (span_end > segment_last[entry.segment])
+        segment_last[entry.segment] = span_end;
+      if (ins.op != OP_NOP)
+        segment_lanes[entry.segment] += ins.full ? 32 : 16;
+      if (ins.op == OP_VMAC)
+        segment_macs[entry.segment] += (ins.full ? 64 : 32) / element_bytes(model.format[hart]);
+      segment_count[entry.segment]++;
+    end
+  endfunction
+
+  // the beat in the link register enters the queues at the end of this cycle
+  function automatic void enter_queues();
+    bit prior [2];
+    prior[0] = enable[0];
+    prior[1] = enable[1];
+    for (int h = 0; h < 2; h++) begin
+      logic [47:0] slot;
+      entry_t entry;
+      slot = link_beat.data[48*h +: 48];
+      if (!slot[47])
+        continue;
+      entry.avail = cycle + 1;
+      entry.issue = -1;
+      entry.segment = link_beat.segment;
+      entry.expect_issue = NO_CYCLE;
+      if (h == 0 && link_beat.delay0 >= 0)
+        entry.expect_issue = link_transfer + link_beat.delay0;
+      if (h == 1 && link_beat.delay1 >= 0)
+        entry.expect_issue = link_transfer + link_beat.delay1;
+      entry.ins = slot[45:0];
+      if (slot[46]) begin
+        if (slot[45:44] == 2'd3) begin
+          error_flag = 1;
+          continue;
+        end
+        entry.is_config = 1;
+        entry.format = slot[45:44];
+        entry.round = slot[43];
+        entry.saturate = slot[42];
+        if (slot[41]) begin
+          enable[0] = slot[40];
+          enable[1] = slot[39];
+        end
+        hart_queue[h].push_back(entry);
+      end else begin
+        if (!prior[h] || slot[45:41] > 5'd14) begin
+          error_flag = 1;
+          continue;
+        end
+        entry.is_config = 0;
+        hart_queue[h].push_back(entry);
+      end
+    end
+  endfunction
+
+  // configuration packets issue at the head of a hart with nothing pending
+  function automatic void place_configs();
+    for (int h = 0; h < 2; h++) begin
+      int free;
+      if (model.pass_pending(h))
+        continue;
+      free = last_entry_issue[h] + 1;
+      if (model.last_pass_cycle(h) + 1 > free)
+        free = model.last_pass_cycle(h) + 1;
+      for (int k = 0; k < hart_queue[h].size(); k++) begin
+        if (!hart_queue[h][k].is_config)
+          break;
+        if (hart_queue[h][k].issue < 0)
+          hart_queue[h][k].issue = (hart_queue[h][k].avail > free) ? hart_queue[h][k].avail : free;
+        free = hart_queue[h][k].issue + 1;
+      end
+    end
+  endfunction
+
+  // configuration packets that issued by this cycle take effect
+  function automatic void retire_configs();
+    for (int h = 0; h < 2; h++) begin
+      while (hart_queue[h].size() > 0 && hart_queue[h][0].is_config && hart_queue[h][0].issue >= 0 &&
+             hart_queue[h][0].issue <= cycle) begin
+        entry_t entry;
+        entry = hart_queue[h].pop_front();
+        model.configure(h, entry.format, entry.round, entry.saturate);
+        last_entry_issue[h] = entry.issue;
+        last_issue[h] = entry.issue;
+      end
+    end
+  endfunction
+
+  function automatic int queued(int hart);
+    int count;
+    count = 0;
+    foreach (hart_queue[hart][k])
+      if (hart_queue[hart][k].avail <= cycle)
+        count++;
+    return count;
+  endfunction
+
+  function automatic bit link_slot(int hart);
+    return link_valid && link_beat.data[48*hart + 47];
+  endfunction
+
+  // east port checks of this cycle
+  function automatic void check_stores(bit registers_reset, bit reset_n_now);
+    logic [1:0] expect_valid;
+    expect_valid = 2'b00;
+    foreach (model.stores[k]) begin
+      if (model.stores[k].cycle == cycle) begin
+        for (int half = 0; half < 2; half++) begin
+          if (model.stores[k].halves[half]) begin
+            if (expect_valid[half])
+              fail($sformatf("two stores on half %0d in one cycle", half));
+            expect_valid[half] = 1;
+            hold_addr[half] = model.stores[k].addr;
+            hold_data[half] = model.stores[k].data[256*half +: 256];
+            hold_known[half] = model.stores[k].known_bytes[32*half +: 32];
+          end
+        end
+      end
+    end
+    while (model.stores.size() > 0 && model.stores[0].cycle <= cycle)
+      void'(model.stores.pop_front());
+
+    if (!reset_n_now || registers_reset)
+      expect_valid = 2'b00;
+    if (sample_st_valid !== expect_valid)
+      fail($sformatf("st_valid %b, expected %b", sample_st_valid, expect_valid));
+    checks++;
+
+    // latency from the issue cycle
+    for (int half = 0; half < 2; half++) begin
+      if (sample_st_valid[half] === 1'b1 && store_issue[half].size() > 0) begin
+        int issued;
+        issued = store_issue[half].pop_front();
+        if (cycle - issued > store_latency_max)
+          store_latency_max = cycle - issued;
+      end
+      while (store_issue[half].size() > 0 && store_issue[half][0] + 5 < cycle)
+        void'(store_issue[half].pop_front());
+    end
+
+    if (!reset_n_now && !registers_reset)
+      return;
+    for (int half = 0; half < 2; half++) begin
+      logic [11:0]  addr;
+      logic [255:0] data;
+      addr = st_addr[12*half +: 12];
+      data = st_data[256*half +: 256];
+      if (addr !== hold_addr[half])
+        fail($sformatf("st_addr half %0d %h, expected %h", half, addr, hold_addr[half]));
+      for (int b = 0; b < 32; b++) begin
+        if (hold_known[half][b] && data[8*b +: 8] !== hold_data[half][8*b +: 8]) begin
+          fail($sformatf("st_data half %0d byte %0d %h, expected %h (store address %h)", half, b, data[8*b +: 8],
+                         hold_data[half][8*b +: 8], hold_addr[half]));
+          break;
+        end
+      end
+      checks++;
+    end
+  endfunction
+
+  // offer the next beat and load; transfers only outside reset
+  function automatic void drive(bit allow);
+    bit offered;
+
+    // beat
+    offered = stim.beat_queue.size() > 0 && stim.beat_queue[0].not_before <= cycle &&
+              (beat_throttle == 0 || stim.pick(100) >= beat_throttle);
+    bnd_valid = offered;
+    bnd_data = offered ? stim.beat_queue[0].data : {stim.random32(), stim.random32(), stim.random32()};
+    if (allow && offered && sample_bnd_ready) begin
+      if (first_after_reset)
+        beats_after_reset++;
+      link_beat = stim.beat_queue.pop_front();
+      link_valid = 1;
+      link_transfer = cycle;
+      if (link_beat.load_index >= 0)
+        stim.loads[link_beat.load_index].not_before = cycle + link_beat.load_offset;
+      if (link_beat.second_index >= 0)
+        stim.loads[link_beat.second_index].not_before = cycle + link_beat.second_offset;
+    end
+
+    // load
+    offered = stim.load_queue.size() > 0 && stim.loads[stim.load_queue[0]].not_before <= cycle &&
+              (load_throttle == 0 || stim.pick(100) >= load_throttle);
+    ld_valid = offered;
+    if (offered) begin
+      ld_hart = stim.loads[stim.load_queue[0]].hart;
+      ld_reg = stim.loads[stim.load_queue[0]].index;
+      ld_data = stim.loads[stim.load_queue[0]].data;
+      if (stim.loads[stim.load_queue[0]].first_offer == NO_CYCLE)
+        stim.loads[stim.load_queue[0]].first_offer = cycle;
+    end else begin
+      ld_hart = stim.random32();
+      ld_reg = stim.random32();
+      ld_data = stim.random512();
+    end
+    if (allow && offered && sample_ld_ready) begin
+      int position;
+      if (first_after_reset)
+        loads_after_reset++;
+      position = stim.load_queue.pop_front();
+      stim.loads[position].transfer = cycle;
+      model.load(stim.loads[position].hart, stim.loads[position].index, stim.loads[position].data, cycle);
+      load_times.push_back(cycle);
+    end
+  endfunction
+
+  // one cycle of the bench, a quarter period after the rising edge
+  task automatic step();
+    bit         registers_reset;
+    bit         reset_n_now;
+    logic [1:0] sample_issue;
+    logic [1:0] sample_busy;
+    logic [1:0] sample_hart_en;
+    logic       sample_error;
+
+    cycle++;
+
+    // sample the ports
+    sample_bnd_ready = bnd_ready;
+    sample_ld_ready  = ld_ready;
+    sample_st_valid  = st_valid;
+    sample_issue     = sts_issue;
+    sample_busy      = sts_busy;
+    sample_hart_en   = sts_hart_en;
+    sample_error     = sts_error;
+
+    // follow the synchronizer across the last edge and a fall in this cycle
+    if (!rst_n_at_edge) begin
+      sync_first = 0;
+      sync_second = 0;
+    end else begin
+      sync_second = sync_first;
+      sync_first = 1;
+    end
+    if (reset_fall || !rst_n) begin
+      sync_first = 0;
+      sync_second = 0;
+    end
+    reset_n_now = sync_second;
+    registers_reset = !reset_n_previous;
+
+    if (started) begin
+
+      // gated handshakes
+      if (sample_bnd_ready !== (reset_n_now && (registers_reset ? 1'b1 : expect_bnd_ready)))
+        fail($sformatf("bnd_ready %b, expected %b", sample_bnd_ready,
+                       reset_n_now && (registers_reset ? 1'b1 : expect_bnd_ready)));
+      if (sample_ld_ready !== (reset_n_now && (registers_reset ? 1'b1 : expect_ld_ready)))
+        fail($sformatf("ld_ready %b, expected %b", sample_ld_ready,
+                       reset_n_now && (registers_reset ? 1'b1 : expect_ld_ready)));
+      checks += 2;
+
+      // status registers
+      if (sample_busy !== (registers_reset ? 2'b00 : expect_busy))
+        fail($sformatf("sts_busy %b, expected %b", sample_busy, registers_reset ? 2'b00 : expect_busy));
+      if (sample_hart_en !== (registers_reset ? 2'b11 : expect_hart_en))
+        fail($sformatf("sts_hart_en %b, expected %b", sample_hart_en, registers_reset ? 2'b11 : expect_hart_en));
+      if (^sample_issue === 1'bx || (registers_reset && sample_issue !== 2'b00))
+        fail($sformatf("sts_issue %b during or just after reset", sample_issue));
+      checks += 3;
+
+      // instructions issued in the previous cycle
+      if (!registers_reset) begin
+        for (int h = 0; h < 2; h++)
+          if (sample_issue[h] === 1'b1)
+            take_issue(h);
+      end
+
+      // sticky error, after the issues that set it
+      if (sample_error !== (registers_reset ? 1'b0 : error_flag))
+        fail($sformatf("sts_error %b, expected %b", sample_error, registers_reset ? 1'b0 : error_flag));
+      checks++;
+
+      check_stores(registers_reset, reset_n_now);
+    end
+
+    // reset reaches the flops at the end of this cycle
+    if (!reset_n_now) begin
+      if (reset_n_previous)
+        model.reset(cycle);
+      clear_state();
+      drive(0);
+      expect_busy = 2'b00;
+      expect_hart_en = 2'b11;
+      expect_bnd_ready = 1;
+      expect_ld_ready = 1;
+      reset_n_previous = reset_n_now;
+      reset_fall = 0;
+      return;
+    end
+
+    first_after_reset = registers_reset && started;
+
+    // passes of this cycle
+    model.passes(cycle);
+    for (int h = 0; h < 2; h++) begin
+      // Count each pass as an issue for sts_busy, because its write stays in the pipeline six cycles after
+      // its own cycle.
+      if (model.multiply[h].last_cycle == cycle) begin
+        occupy(h, cycle, model.multiply[h].full);
+        last_issue[h] = cycle;
+        if (model.multiply[h].writes)
+          writer_last[h][model.multiply[h].vd] = cycle;
+      end
+    end
+
+    // queue entry of the beat in the link register
+    place_configs();
+    expect_busy = 2'b00;
+    for (int h = 0; h < 2; h++) begin
+      if (link_slot(h) || queued(h) > 0 || model.pass_pending(h) || last_issue[h] >= cycle - 6)
+        expect_busy[h] = 1;
+    end
+    expect_bnd_ready = 1;
+    for (int h = 0; h < 2; h++)
+      if (queued(h) + int'(link_slot(h)) + int'(sample_bnd_ready) > 3)
+        expect_bnd_ready = 0;
+    if (trace)
+      $display("trace %0d: busy %b ready %b hart_en %b error %b st_valid %b | link %b queued %0d %0d last %0d %0d",
+               cycle, sts_busy, bnd_ready, sts_hart_en, sts_error, st_valid, link_valid, queued(0), queued(1),
+               last_issue[0], last_issue[1]);
+    if (link_valid)
+      enter_queues();
+    link_valid = 0;
+    place_configs();
+    retire_configs();
+    expect_hart_en = {enable[1], enable[0]};
+
+    drive(1);
+
+    // load rate
+    while (load_times.size() > 0 && load_times[0] < cycle - 5)
+      void'(load_times.pop_front());
+    expect_ld_ready = (load_times.size() < 2);
+
+    model.retire(cycle);
+    reset_n_previous = reset_n_now;
+    reset_fall = 0;
+  endtask
+
+  // bench cycle, a quarter period after each rising edge; a reset request drops rst_n a tenth into the cycle
+  event       stepped;
+  bit         request_reset_fall;
+  logic [3:0] ports_at_fall;
+
+  always @(posedge clk) begin
+    rst_n_at_edge = rst_n;
+    if (request_reset_fall) begin
+      #(0.05 * period_ns);
+      ports_at_fall = {bnd_valid && bnd_ready, ld_valid && ld_ready, st_valid};
+      #(0.06 * period_ns);
+      rst_n = 0;
+      reset_fall = 1;
+      request_reset_fall = 0;
+      #(0.14 * period_ns);
+      step();
+      #(0.6 * period_ns);
+      if (bnd_ready !== 1'b0 || ld_ready !== 1'b0 || st_valid !== 2'b00)
+        fail($sformatf("handshakes high before the first edge of reset: bnd_ready %b ld_ready %b st_valid %b",
+                       bnd_ready, ld_ready, st_valid));
+    end else begin
+      #(0.25 * period_ns);
+      step();
+    end
+    ->stepped;
+  end
+
+  // advance whole cycles
+  task automatic tick(int count = 1);
+    repeat (count) @(stepped);
+  endtask
+
+  task automatic tick_reset_fall();
+    request_reset_fall = 1;
+    @(stepped);
+  endtask
+
+  // hold reset for some cycles and release it
+  task automatic apply_reset(int cycles_low = 3);
+    tick_reset_fall();
+    tick(cycles_low);
+    rst_n = 1;
+    tick(2);
+  endtask
+
+  // nothing left in flight
+  function automatic bit idle();
+    if (stim.beat_queue.size() > 0 || stim.load_queue.size() > 0 || link_valid)
+      return 0;
+    for (int h = 0; h < 2; h++) begin
+      if (hart_queue[h].size() > 0 || model.pass_pending(h) || last_issue[h] >= cycle - 8)
+        return 0;
+      if (store_issue[h].size() > 0)
+        return 0;
+    end
+    if (load_times.size() > 0)
+      return 0;
+    return model.stores.size() == 0;
+  endfunction
+
+  task automatic settle(int limit = 2000);
+    int waited;
+    waited = 0;
+    while (!idle() && waited < limit) begin
+      tick();
+      waited++;
+    end
+    if (!idle()) begin
+      fail($sformatf("traffic did not drain in %0d cycles (queues %0d %0d, beats %0d, loads %0d)", limit,
+                     hart_queue[0].size(), hart_queue[1].size(), stim.beat_queue.size(), stim.load_queue.size()));
+      stim.beat_queue.delete();
+      stim.load_queue.delete();
+    end
+    tick(2);
+  endtask
+
+  // load every register of both harts with random data
+  task automatic fill_registers();
+    $display("bench: cycle %0d, loading all registers", cycle);
+    for (int r = 0; r < 64; r++)
+      for (int h = 0; h < 2; h++)
+        void'(stim.load(h, r, stim.random512()));
+    settle();
+  endtask
+
+  // store every register of both harts at full width
+  task automatic dump_registers();
+    $display("bench: cycle %0d, storing all registers", cycle);
+    for (int r = 0; r < 64; r++)
+      stim.send(stim.store(1, r, r), stim.store(1, r, 64 + r));
+    settle();
+  endtask
+
+  // reader in the cycle after the load, the best case of the load latency
+  task automatic probe(int hart, int index);
+    logic [47:0] reader;
+    reader = stim.store(0, index, 12'h800 + index);
+    settle();
+    if (hart == 0)
+      stim.send(reader, EMPTY, 0, 2, -1);
+    else
+      stim.send(EMPTY, reader, 0, -1, 2);
+    stim.attach_load(hart, index, stim.random512(), 1, 1);
+    probe_count++;
+    settle();
+  endtask
+
+  // sustained traffic and throughput
+  task automatic test_workload();
+    int first;
+
+    fill_registers();
+
+    // split issue, two independent half-width bundles a cycle
+    $display("bench: cycle %0d, split issue", cycle);
+    for (int k = 0; k < 240; k++)
+      stim.send(stim.random_alu(0, 0, 32 + k % 32, 2 * stim.pick(16), 2 * stim.pick(16) + 1, stim.pick(8)),
+           stim.random_alu(0, 0, 32 + (k + 7) % 32, 2 * stim.pick(16), 2 * stim.pick(16) + 1, stim.pick(8)), 0, 2, 2, 0);
+    settle();
+
+    // full width, the harts taking turns
+    $display("bench: cycle %0d, full-width issue", cycle);
+    for (int k = 0; k < 120; k++)
+      stim.send(stim.random_alu(0, 1, 32 + k % 32, 2 * stim.pick(16), 2 * stim.pick(16) + 1, 0),
+           stim.random_alu(0, 1, 32 + (k + 11) % 32, 2 * stim.pick(16), 2 * stim.pick(16) + 1, 0), 0, -1, -1, 1);
+    settle();
+
+    // multiply-accumulate on both harts
+    $display("bench: cycle %0d, multiply-accumulate", cycle);
+    for (int k = 0; k < 120; k++)
+      stim.send(stim.slot_ins(OP_VMAC, 0, 0, 2 * stim.pick(16), 2 * stim.pick(16) + 1, 0, stim.alu_imm(0, 0, 0, 0, k == 0)),
+           stim.slot_ins(OP_VMAC, 0, 0, 2 * stim.pick(16), 2 * stim.pick(16) + 1, 0, stim.alu_imm(0, 0, 0, 0, k == 0)), 0, -1, -1, 2);
+    stim.send(stim.slot_ins(OP_VACC, 1, 40, 0, 0, 0, stim.alu_imm(0, 0, 0, 8)), stim.slot_ins(OP_VACC, 1, 41, 0, 0, 0, stim.alu_imm(0, 0, 0, 12)));
+    stim.send(stim.store(1, 40, 12'h100), stim.store(1, 41, 12'h101));
+    settle();
+
+    // mixed traffic with loads, stores and multiplies
+    $display("bench: cycle %0d, mixed traffic", cycle);
+    for (int k = 0; k < 240; k++) begin
+      logic [47:0] slot [2];
+      for (int h = 0; h < 2; h++) begin
+        case (stim.pick(8))
+          0: slot[h] = stim.store(0, stim.pick(64), stim.pick(4096));
+          1: slot[h] = stim.slot_ins(OP_VMUL, 0, 32 + stim.pick(32), 2 * stim.pick(16), 2 * stim.pick(16) + 1, stim.pick(8), stim.alu_imm(0, 0, 0, stim.pick(32)));
+          2: slot[h] = stim.slot_ins(OP_VCMPLT, 0, stim.pick(8), 2 * stim.pick(16), 2 * stim.pick(16) + 1, 0, stim.alu_imm(stim.legal_span(0, 0), 0, stim.pick(2), 0));
+          default: slot[h] = stim.random_alu(0, 0, 32 + stim.pick(32), 2 * stim.pick(16), 2 * stim.pick(16) + 1, stim.pick(8));
+        endcase
+      end
+      stim.send(slot[0], slot[1]);
+      if (k % 5 == 2)
+        void'(stim.load(stim.pick(2), stim.pick(64), stim.random512()));
+    end
+    settle();
+
+    // probes under full split issue; the traffic writes odd registers so that no reservation withholds it
+    $display("bench: cycle %0d, load probes under full issue", cycle);
+    for (int k = 0; k < 120; k++) begin
+      logic [47:0] slot [2];
+      for (int h = 0; h < 2; h++)
+        slot[h] = stim.random_alu(0, 0, 33 + 2 * stim.pick(16), 2 * stim.pick(16), 2 * stim.pick(16) + 1, 0);
+      if (k % 10 == 5) begin
+        int index;
+        index = 2 * stim.pick(16);
+        slot[k % 2] = stim.store(0, index, 12'hc00 + index);
+        stim.send(slot[0], slot[1], 0, 2, 2);
+        stim.attach_load(k % 2, index, stim.random512(), 1, 1);
+        probe_count++;
+      end else begin
+        stim.send(slot[0], slot[1], 0, 2, 2);
+      end
+    end
+    settle();
+
+    // idle probes
+    for (int k = 0; k < 4; k++)
+      probe(k % 2, stim.pick(64));
+
+    dump_registers();
+  endtask
+
+  // random traffic over every operation, format and width
+  task automatic test_random();
+    int beats;
+    beats = 1500;
+    fill_registers();
+    $display("bench: cycle %0d, random traffic", cycle);
+    beat_throttle = 15;
+    load_throttle = 0;
+    for (int k = 0; k < beats; k++) begin
+      logic [47:0] slot [2];
+      for (int h = 0; h < 2; h++) begin
+        int choice;
+        bit full;
+        int format;
+        choice = stim.pick(100);
+        full = (stim.pick(100) < 12);
+        format = stim.pick(3);
+        if (choice < 4)
+          slot[h] = EMPTY;
+        else if (choice < 8)
+          slot[h] = stim.slot_cfg(format, stim.pick(2), stim.pick(2), stim.pick(10) == 0, 1, 1);
+        else if (choice < 20)
+          slot[h] = stim.store(full, stim.pick(64), stim.pick(4096));
+        else if (choice < 28)
+          slot[h] = stim.slot_ins(OP_VMUL, full, stim.pick(64), stim.pick(64), stim.pick(64), stim.pick(8), stim.alu_imm(stim.pick(8), stim.pick(2), stim.pick(2), stim.pick(32)));
+        else if (choice < 33)
+          slot[h] = stim.slot_ins(OP_VMAC, full, stim.pick(64), stim.pick(64), stim.pick(64), stim.pick(8), stim.alu_imm(stim.pick(8), 0, 0, 0, stim.pick(4) == 0));
+        else if (choice < 38)
+          slot[h] = stim.slot_ins(OP_VACC, full, stim.pick(64), stim.pick(64), stim.pick(64), stim.pick(8), stim.alu_imm(stim.pick(8), 0, 0, stim.pick(32)));
+        else if (choice < 46)
+          slot[h] = stim.slot_ins(stim.pick(2) ? OP_VCMPEQ : OP_VCMPLT, full, stim.pick(64), stim.pick(64), stim.pick(64), stim.pick(8),
+                             stim.alu_imm(stim.pick(3) == 0 ? 0 : stim.legal_span(format, full), stim.pick(2), stim.pick(2), 0));
+        else if (choice < 48)
+          slot[h] = stim.slot_ins(OP_NOP, full, stim.pick(64), stim.pick(64), stim.pick(64), stim.pick(8), 19'(stim.random32()));
+        else
+          slot[h] = stim.slot_ins(stim.alu_op(), full, stim.pick(64), stim.pick(64), (stim.pick(4) == 0) ? stim.pick(64) : stim.pick(64), stim.pick(8),
+                             stim.alu_imm(stim.pick(200) == 0 ? 7 : stim.pick(7), stim.pick(2), stim.pick(2), stim.pick(32)));
+      end
+      stim.send(slot[0], slot[1]);
+
+      // loads at random, some refused while the port is busy
+      if (stim.pick(100) < 10)
+        void'(stim.load(stim.pick(2), stim.pick(64), stim.random512(), cycle + stim.pick(20)));
+
+      // probes at quiet points
+      if (k % 300 == 299) begin
+        settle();
+        probe(stim.pick(2), stim.pick(64));
+      end
+    end
+    settle();
+    beat_throttle = 0;
+    format_all(0, 0, 0);
+    dump_registers();
+  endtask
+
+  // both harts to one format
+  task automatic format_all(int format, bit round, bit saturate);
+    stim.send(stim.slot_cfg(format, round, saturate), stim.slot_cfg(format, round, saturate));
+    settle();
+  endtask
+
+  // loads: latency, cycle table, ordering against lane writes, pairs under full issue
+  task automatic test_loads();
+    int base;
+    fill_registers();
+
+    // idle latency
+    $display("bench: cycle %0d, idle load latency", cycle);
+    for (int k = 0; k < 6; k++)
+      probe(k % 2, stim.pick(64));
+
+    // readers issued from T to T+8
+    $display("bench: cycle %0d, load cycle table", cycle);
+    for (int variant = 0; variant < 4; variant++) begin
+      int index;
+      index = stim.pick(64);
+      settle();
+      for (int k = 0; k < 11; k++) begin
+        if (variant == 3)
+          stim.send(stim.slot_ins(OP_VADD, 1, 1 - index % 2 + 2 * stim.pick(8), index, index, 0, 0), EMPTY);
+        else
+          stim.send(stim.store(variant == 2, index, k), stim.store(0, index, 16 + k), 0, 2, variant == 2 ? -1 : 2);
+        if (k == 1)
+          stim.attach_load(variant == 1 ? 1 : 0, index, stim.random512(), 1, 1);
+        if (k == 2 && variant == 0)
+          stim.attach_load(0, index, stim.random512(), 1, 0);
+      end
+      settle();
+      if (variant == 3)
+        dump_registers();
+    end
+
+    // lane write d cycles before the transfer of a load to its register, then reads
+    $display("bench: cycle %0d, lane writes against loads", cycle);
+    for (int d = -6; d <= 6; d++) begin
+      int index;
+      index = 2 * stim.pick(32) + (d & 1);
+      settle();
+      base = cycle + 12;
+      stim.send(stim.slot_ins(OP_VADD, 0, index, 2 * stim.pick(32), 2 * stim.pick(32) + 1, 0, 0),
+           stim.slot_ins(OP_VXOR, 0, index, 2 * stim.pick(32), 2 * stim.pick(32) + 1, 0, 0), base, d == -1 ? -1 : 2, d == -1 ? -1 : 2);
+      void'(stim.load(d % 2 == 0 ? 0 : 1, index, stim.random512(), base + 2 + d));
+      stim.send(stim.store(1, index, 12'h300 + d + 6), stim.store(0, index, 12'h320 + d + 6), base + 1);
+      stim.send(stim.store(0, index, 12'h340 + d + 6), stim.store(1, index, 12'h360 + d + 6), base + 14);
+      settle();
+    end
+
+    // load pairs of equal and opposite parity under full split issue
+    $display("bench: cycle %0d, load pairs under full issue", cycle);
+    for (int k = 0; k < 160; k++) begin
+      stim.send(stim.random_alu(0, 0, 32 + stim.pick(32), 2 * stim.pick(16), 2 * stim.pick(16) + 1, 0),
+           stim.random_alu(0, 0, 32 + stim.pick(32), 2 * stim.pick(16), 2 * stim.pick(16) + 1, 0));
+      if (k % 14 == 3) begin
+        int index;
+        index = 32 + stim.pick(32);
+        stim.attach_load(stim.pick(2), index, stim.random512(), 1, 0);
+        stim.attach_load(stim.pick(2), (k % 28 == 3) ? (index ^ 2) : (index ^ 1), stim.random512(), 2, 0);
+      end
+    end
+    settle();
+    dump_registers();
+  endtask
+
+  // multiplies and same-parity pairs against loads of their sources
+  task automatic test_multiply();
+    int base;
+    fill_registers();
+
+    // passes in every format, with predicates
+    $display("bench: cycle %0d, multiply formats", cycle);
+    for (int format = 0; format < 3; format++) begin
+      format_all(format, stim.pick(2), stim.pick(2));
+      for (int k = 0; k < 8; k++)
+        stim.send(stim.slot_ins(OP_VMUL, k % 3 == 0, 32 + k, 2 * k, 2 * k + 1, stim.pick(8), stim.alu_imm(7, 1, 1, stim.pick(32))),
+             stim.slot_ins(OP_VMUL, k % 4 == 1, 40 + k, 2 * k + 1, 2 * k + 3, stim.pick(8), stim.alu_imm(0, 0, 0, stim.pick(32))));
+      stim.send(stim.slot_ins(OP_VCMPLT, 0, 3, 4, 5, 0, 0), stim.slot_ins(OP_VCMPEQ, 0, 3, 6, 6, 0, 0));
+      stim.send(stim.slot_ins(OP_VMUL, 0, 50, 8, 9, 3, stim.alu_imm(0, 0, 0, 4)), stim.slot_ins(OP_VMUL, 0, 50, 8, 9, 3, stim.alu_imm(0, 0, 0, 4)));
+      settle();
+    end
+    dump_registers();
+
+    // sources loaded in the cycle of the issue and the next, destination loaded during the passes
+    for (int format = 0; format < 3; format++) begin
+      format_all(format, 0, 0);
+      $display("bench: cycle %0d, multiplies against loads, format %0d", cycle, format);
+      for (int offset = -2; offset <= 3; offset++) begin
+        int vd;
+        vd = 20 + stim.pick(10);
+        settle();
+        base = cycle + 10;
+        stim.send(stim.slot_ins(OP_VMUL, 0, vd, 10, 13, 0, stim.alu_imm(0, 0, 0, 3)), EMPTY, base, offset < 0 ? -1 : 2, -1);
+        void'(stim.load(0, 10, stim.random512(), base + 2 + offset));
+        void'(stim.load(0, (offset > 0) ? 13 : vd, stim.random512(), base + 3 + offset));
+        stim.send(stim.store(1, vd, 12'h500 + offset), EMPTY, base + 1);
+        stim.send(stim.store(1, 10, 12'h510), stim.store(0, 13, 12'h520), base + 14);
+        settle();
+      end
+    end
+    format_all(0, 0, 0);
+
+    // same-parity pairs whose sources load in the first and second read cycles
+    $display("bench: cycle %0d, same-parity pairs against loads", cycle);
+    for (int offset = -2; offset <= 2; offset++) begin
+      for (int which = 0; which < 3; which++) begin
+        settle();
+        base = cycle + 10;
+        stim.send(stim.slot_ins(OP_VADD, which == 2, 24 + 2 * which + 1, 8, 10, 0, 0), EMPTY, base, -1, -1);
+        if (which != 1)
+          void'(stim.load(0, 8, stim.random512(), base + 2 + offset));
+        if (which != 0)
+          void'(stim.load(0, 10, stim.random512(), base + 3 + offset));
+        stim.send(stim.store(1, 24 + 2 * which + 1, 12'h600), EMPTY, base + 1);
+        settle();
+      end
+    end
+
+    // multiply-accumulate in every format, then reads of the accumulators
+    $display("bench: cycle %0d, accumulators", cycle);
+    for (int format = 0; format < 3; format++) begin
+      format_all(format, stim.pick(2), stim.pick(2));
+      for (int k = 0; k < 6; k++)
+        stim.send(stim.slot_ins(OP_VMAC, k == 3, 0, stim.pick(64), stim.pick(64), 0, stim.alu_imm(0, 0, 0, 0, k == 0)),
+             stim.slot_ins(OP_VMAC, 0, 0, stim.pick(64), stim.pick(64), 0, stim.alu_imm(0, 0, 0, 0, k == 1)));
+      for (int shift = 0; shift < 32; shift += 9)
+        stim.send(stim.slot_ins(OP_VACC, 1, 56 + shift / 9, 0, 0, stim.pick(8), stim.alu_imm(0, 0, 0, shift)),
+             stim.slot_ins(OP_VACC, 1, 56 + shift / 9, 0, 0, stim.pick(8), stim.alu_imm(0, 0, 0, shift + 1)));
+      for (int k = 0; k < 4; k++)
+        stim.send(stim.store(1, 56 + k, 12'h700 + k), stim.store(1, 56 + k, 12'h710 + k));
+      settle();
+    end
+    format_all(0, 0, 0);
+  endtask
+
+  // enables in link order, drops and the sticky error
+  task automatic test_config();
+    int index;
+    fill_registers();
+
+    // a disable behind a stalled add, then an enable from the disabled hart
+    $display("bench: cycle %0d, enable ordering", cycle);
+    stim.send(stim.slot_ins(OP_VMUL, 0, 1, 2, 3, 0, 0), EMPTY);
+    stim.send(stim.slot_ins(OP_VADD, 0, 4, 1, 1, 0, 0), EMPTY);
+    stim.send(stim.slot_cfg(0, 0, 0, 1, 1, 0), EMPTY);
+    stim.send(EMPTY, stim.slot_cfg(0, 0, 0, 1, 1, 1));
+    stim.send(stim.store(0, 4, 12'h004), stim.slot_ins(OP_VSUB, 0, 6, 2, 3, 0, 0));
+    stim.send(EMPTY, stim.store(0, 6, 12'h006));
+    settle();
+    if (error_flag)
+      fail("the enable sequence dropped a slot");
+
+    // slots already queued issue after their hart is disabled
+    stim.send(EMPTY, stim.slot_ins(OP_VMUL, 0, 8, 2, 3, 0, 0));
+    stim.send(EMPTY, stim.slot_ins(OP_VADD, 0, 9, 8, 8, 0, 0));
+    stim.send(EMPTY, stim.store(0, 9, 12'h009));
+    stim.send(stim.slot_cfg(0, 0, 0, 1, 1, 0), EMPTY);
+    stim.send(EMPTY, stim.slot_cfg(0, 0, 0, 1, 1, 1));
+    stim.send(EMPTY, stim.store(0, 8, 12'h008));
+    settle();
+
+    // a packet and a slot of one beat are checked against the enables before it
+    stim.send(stim.slot_cfg(0, 0, 0, 1, 1, 0), stim.store(0, 9, 12'h019));
+    stim.send(EMPTY, stim.slot_cfg(0, 0, 0, 1, 1, 1));
+    stim.send(stim.slot_cfg(0, 0, 0, 1, 0, 1), EMPTY);
+    stim.send(stim.slot_cfg(0, 0, 0, 1, 1, 1), stim.store(0, 9, 12'h039));
+    stim.send(stim.store(0, 4, 12'h024), stim.store(0, 9, 12'h029));
+    settle();
+    if (error_flag)
+      fail("a slot was dropped in the one-beat sequence");
+
+    // format, rounding and saturation follow the hart's own order
+    $display("bench: cycle %0d, configuration order", cycle);
+    stim.send(stim.slot_cfg(1, 1, 1), stim.slot_cfg(2, 1, 0));
+    stim.send(stim.slot_ins(OP_VMUL, 0, 12, 14, 15, 0, stim.alu_imm(0, 0, 0, 3)), stim.slot_ins(OP_VMUL, 0, 12, 14, 16, 0, stim.alu_imm(0, 0, 0, 17)));
+    stim.send(stim.slot_cfg(0, 0, 1), stim.slot_cfg(0, 1, 1));
+    stim.send(stim.slot_ins(OP_VADD, 0, 13, 14, 15, 0, 0), stim.slot_ins(OP_VSRA, 0, 13, 14, 15, 0, stim.alu_imm(0, 0, 0, 3)));
+    stim.send(stim.store(0, 12, 12'h012), stim.store(0, 12, 12'h112));
+    stim.send(stim.store(0, 13, 12'h013), stim.store(0, 13, 12'h113));
+    settle();
+
+    // an instruction for a disabled hart is dropped
+    $display("bench: cycle %0d, drops", cycle);
+    stim.send(stim.slot_cfg(0, 0, 0, 1, 1, 0), EMPTY);
+    stim.send(EMPTY, stim.slot_ins(OP_VADD, 0, 20, 2, 3, 0, 0));
+    stim.send(EMPTY, stim.slot_cfg(0, 0, 0, 1, 1, 1));
+    stim.send(EMPTY, stim.store(0, 20, 12'h020));
+    settle();
+    apply_reset();
+
+    // a hart 0 slot for a disabled hart 0
+    stim.send(stim.slot_cfg(0, 0, 0, 1, 0, 1), EMPTY);
+    stim.send(stim.slot_ins(OP_VADD, 0, 21, 2, 3, 0, 0), stim.slot_ins(OP_VADD, 0, 21, 2, 3, 0, 0));
+    stim.send(stim.slot_cfg(0, 0, 0, 1, 1, 1), EMPTY);
+    stim.send(stim.store(0, 21, 12'h021), stim.store(0, 21, 12'h121));
+    settle();
+    apply_reset();
+
+    // format code 3 is dropped with its enables
+    stim.send(stim.slot_cfg(3, 0, 0, 1, 1, 0), EMPTY);
+    stim.send(EMPTY, stim.slot_ins(OP_VADD, 0, 22, 2, 3, 0, 0));
+    stim.send(EMPTY, stim.store(0, 22, 12'h022));
+    settle();
+    apply_reset();
+
+    // illegal operations
+    for (int op = 15; op < 32; op += 4) begin
+      stim.send(stim.slot_ins(op, 0, 23, 2, 3, 0, 0), EMPTY);
+      stim.send(stim.store(0, 23, 12'h023), EMPTY);
+      settle();
+      apply_reset();
+    end
+    stim.send(EMPTY, stim.slot_ins(31, 1, 23, 2, 3, 0, 0));
+    stim.send(EMPTY, stim.store(0, 23, 12'h123));
+    settle();
+  endtask
+
+  // reset with every port active, in mid-traffic, and the first cycle after it
+  task automatic test_reset();
+    int index;
+    fill_registers();
+
+    // a multiply-accumulate as the first bundle after reset
+    $display("bench: cycle %0d, multiply-accumulate after reset", cycle);
+    stim.send(stim.slot_ins(OP_VMAC, 0, 0, 4, 5, 0, stim.alu_imm(0, 0, 0, 0, 1)), stim.slot_ins(OP_VMAC, 1, 0, 6, 7, 0, 0));
+    settle();
+    stim.send(stim.slot_ins(OP_VMAC, 0, 0, 4, 5, 0, 0), stim.slot_ins(OP_VMAC, 0, 0, 6, 7, 0, 0));
+    void'(stim.load(0, 30, stim.random512()));
+    apply_reset(3);
+    stim.send(stim.slot_ins(OP_VACC, 1, 40, 0, 0, 0, 0), stim.slot_ins(OP_VACC, 1, 40, 0, 0, 0, stim.alu_imm(0, 0, 0, 3)));
+    stim.send(stim.store(1, 40, 12'h040), stim.store(1, 40, 12'h140));
+    stim.send(stim.store(1, 30, 12'h030), EMPTY);
+    settle();
+
+    // drop rst_n in mid-cycle with a beat, a load and a store all active
+    $display("bench: cycle %0d, reset with every port active", cycle);
+    for (int trial = 0; trial < 3; trial++) begin
+      int base;
+      settle();
+      base = cycle + 2;
+      stim.send(stim.store(0, 1, 12'h0a1), stim.store(0, 2, 12'h0a2), base, 2, 2);
+      for (int k = 0; k < 12; k++)
+        stim.send(stim.slot_ins(OP_VADD, 0, 50 + k, 2 * k, 2 * k + 1, 0, 0), stim.slot_ins(OP_VSUB, 0, 50 + k, 2 * k, 2 * k + 1, 0, 0));
+      void'(stim.load(trial % 2, 60 + trial, stim.random512(), base + 6 + trial));
+      void'(stim.load(1 - trial % 2, 62, stim.random512(), base + 6 + trial));
+      while (cycle < base + 6 + trial)
+        tick();
+      apply_reset(2 + trial);
+      if (trial == 0 && ports_at_fall !== 4'b1111)
+        fail($sformatf("beat, load and both stores were not all active when reset fell (%b)", ports_at_fall));
+      settle();
+      dump_registers();
+    end
+
+    // reset in mid-traffic, then traffic from the first cycle after it
+    $display("bench: cycle %0d, reset in mid-traffic", cycle);
+    for (int k = 0; k < 60; k++) begin
+      stim.send(stim.random_alu(0, stim.pick(4) == 0, stim.pick(64), stim.pick(64), stim.pick(64), 0),
+           (k % 3 == 0) ? stim.store(0, stim.pick(64), stim.pick(4096)) : stim.random_alu(0, 0, stim.pick(64), stim.pick(64), stim.pick(64), 0));
+      if (k % 9 == 0)
+        void'(stim.load(stim.pick(2), stim.pick(64), stim.random512()));
+    end
+    tick(25);
+    apply_reset(1);
+    stim.beat_queue.delete();
+    stim.load_queue.delete();
+    for (int h = 0; h < 2; h++)
+      for (int r = 0; r < 64; r++)
+        if (!model.known_in(h, r, '1))
+          void'(stim.load(h, r, stim.random512()));
+    stim.send(stim.slot_ins(OP_VMAC, 1, 0, 8, 9, 0, 0), stim.store(0, 3, 12'h0b3));
+    stim.send(stim.slot_ins(OP_VACC, 1, 41, 0, 0, 0, 0), EMPTY);
+    stim.send(stim.store(1, 41, 12'h0b4), EMPTY);
+    settle();
+    dump_registers();
+    $display("bench: %0d beats and %0d loads taken in the first cycle after a reset", beats_after_reset,
+             loads_after_reset);
+    if (beats_after_reset < 4 || loads_after_reset < 4)
+      fail("too few beats or loads were taken in the first cycle after a reset");
+  endtask
+
+  // every span in every format and width
+  task automatic test_spans();
+    int ops [10] = '{OP_VADD, OP_VSUB, OP_VAND, OP_VOR, OP_VXOR, OP_VBFLY, OP_VSRA, OP_VSLL, OP_VCMPEQ, OP_VCMPLT};
+    int count;
+    fill_registers();
+
+    // legal spans, operations and shuffles
+    $display("bench: cycle %0d, legal spans", cycle);
+    for (int format = 0; format < 3; format++) begin
+      format_all(format, stim.pick(2), stim.pick(2));
+      for (int full = 0; full < 2; full++) begin
+        for (int code = 0; code < 7; code++) begin
+          if (!span_legal(OP_VBFLY, code, format, full))
+            continue;
+          foreach (ops[k]) begin
+            int vd;
+            vd = (ops[k] >= OP_VCMPEQ) ? 1 + stim.pick(7) : 32 + stim.pick(32);
+            stim.send(stim.slot_ins(ops[k], full, vd, stim.pick(32), stim.pick(32), (ops[k] >= OP_VCMPEQ) ? 0 : stim.pick(8),
+                          stim.alu_imm(code, stim.pick(2), stim.pick(2), stim.pick(32))),
+                 stim.slot_ins(ops[k], full, vd, stim.pick(32), stim.pick(32), 0, stim.alu_imm(code, ops[k] == OP_VBFLY, 1, stim.pick(32))));
+          end
+        end
+      end
+
+      // radix-2 butterflies on one register
+      for (int code = 0; code < 7; code++)
+        if (span_legal(OP_VBFLY, code, format, 1))
+          stim.send(stim.slot_ins(OP_VBFLY, 1, 40 + code, 16 + code, 16 + code, 0, stim.alu_imm(code, 0, 1, 0)), EMPTY);
+      settle();
+      dump_registers();
+    end
+
+    // operations that take no span
+    format_all(1, 0, 0);
+    stim.send(stim.slot_ins(OP_VMUL, 0, 33, 2, 3, 0, stim.alu_imm(7, 1, 1, 0)), stim.slot_ins(OP_VMAC, 0, 0, 2, 3, 0, stim.alu_imm(7, 1, 1, 0)));
+    stim.send(stim.slot_ins(OP_VACC, 0, 34, 0, 0, 0, stim.alu_imm(7, 1, 1, 0)), stim.store(0, 5, 12'h007));
+    stim.send(stim.slot_ins(OP_NOP, 0, 0, 0, 0, 0, stim.alu_imm(7, 1, 1, 0)), EMPTY);
+    settle();
+    if (error_flag)
+      fail("an operation without a span set the error");
+
+    // illegal spans, one reset each to see the error rise
+    $display("bench: cycle %0d, illegal spans", cycle);
+    count = 0;
+    for (int format = 0; format < 3; format++) begin
+      for (int full = 0; full < 2; full++) begin
+        for (int code = 0; code < 8; code++) begin
+          int op;
+          if (span_legal(OP_VBFLY, code, format, full))
+            continue;
+          op = ops[count % 10];
+          count++;
+          apply_reset(1);
+          format_all(format, 0, 0);
+          stim.send(stim.slot_ins(op, full, (op >= OP_VCMPEQ) ? 2 : 36 + count % 8, 4, 6, 0, stim.alu_imm(code, 0, 0, 1)),
+               stim.slot_ins(OP_VADD, 0, 48, 4, 5, 0, 0));
+          stim.send(stim.store(1, 36 + count % 8, 12'h900 + count), stim.store(0, 48, 12'h980 + count));
+          stim.send(stim.slot_ins(OP_VADD, 0, 49, 4, 5, 2, 0), stim.slot_ins(OP_VADD, 0, 49, 4, 5, 2, 0));
+          stim.send(stim.store(1, 49, 12'h9c0 + count), EMPTY);
+          settle();
+          if (!error_flag)
+            fail("illegal span left the error low in the bench's own flags");
+        end
+      end
+    end
+    $display("bench: %0d illegal spans", count);
+  endtask
+
+  // stores: five cycles, split and full width, two in one cycle
+  task automatic test_stores();
+    int base;
+    fill_registers();
+
+    $display("bench: cycle %0d, stores", cycle);
+    for (int k = 0; k < 40; k++)
+      stim.send(stim.store(0, stim.pick(64), stim.pick(4096)), stim.store(0, stim.pick(64), stim.pick(4096)), 0, 2, 2);
+    for (int k = 0; k < 20; k++)
+      stim.send(stim.store(1, stim.pick(64), stim.pick(4096)), stim.store(0, stim.pick(64), stim.pick(4096)));
+    for (int k = 0; k < 20; k++)
+      stim.send(k % 2 ? stim.store(1, stim.pick(64), stim.pick(4096)) : EMPTY, stim.store(k % 3 == 0, stim.pick(64), stim.pick(4096)));
+    settle();
+
+    // a store right behind the write it reads
+    for (int k = 0; k < 8; k++) begin
+      stim.send(stim.random_alu(0, k % 2, 20 + k, 2 * k, 2 * k + 1, 0), stim.random_alu(0, 0, 20 + k, 2 * k, 2 * k + 1, 0));
+      stim.send(stim.store(k % 2, 20 + k, 12'h200 + k), stim.store(0, 20 + k, 12'h300 + k), 0, 7, k % 2 ? 8 : 7);
+      settle();
+    end
+    settle();
+
+    // a store in the transfer cycle of a load and after it
+    for (int offset = -1; offset <= 2; offset++) begin
+      settle();
+      base = cycle + 10;
+      stim.send(stim.store(1, 44, 12'h440 + offset), stim.store(0, 45, 12'h450 + offset), base, 2, 3);
+      void'(stim.load(0, 44, stim.random512(), base + 2 - offset));
+      void'(stim.load(1, 45, stim.random512(), base + 3 - offset));
+    end
+
+    // idle inputs with stores on the east port
+    beat_throttle = 60;
+    for (int k = 0; k < 40; k++)
+      stim.send(stim.store(stim.pick(2), stim.pick(64), stim.pick(4096)), stim.store(0, stim.pick(64), stim.pick(4096)));
+    settle();
+    beat_throttle = 0;
+    probe(0, 7);
+    probe(1, 8);
+  endtask
+
+  // full-width priority and turns
+  task automatic test_fullwidth();
+    int base;
+    apply_reset(1);
+    fill_registers();
+    apply_reset(1);
+
+    // turns from hart 0 after reset
+    $display("bench: cycle %0d, full-width turns", cycle);
+    base = cycle + 4;
+    stim.send(stim.slot_ins(OP_VADD, 1, 40, 0, 1, 0, 0), stim.slot_ins(OP_VADD, 1, 40, 0, 1, 0, 0), base, 2, 3);
+    stim.send(stim.slot_ins(OP_VADD, 1, 41, 40, 3, 0, 0), stim.slot_ins(OP_VADD, 1, 41, 40, 3, 0, 0), base + 1, 7, 8);
+    stim.send(stim.slot_ins(OP_VSUB, 1, 42, 4, 5, 0, 0), stim.slot_ins(OP_VSUB, 1, 42, 4, 5, 0, 0), base + 2, 8, 9);
+    stim.send(stim.slot_ins(OP_VXOR, 1, 43, 6, 7, 0, 0), stim.slot_ins(OP_VXOR, 1, 43, 6, 7, 0, 0), base + 3, 9, 10);
+    settle();
+
+    // full width ahead of a new half-width instruction of the other hart
+    $display("bench: cycle %0d, full width against split", cycle);
+    stim.send(stim.slot_ins(OP_VADD, 1, 44, 0, 1, 0, 0), stim.slot_ins(OP_VADD, 0, 44, 0, 1, 0, 0), 0, 2, 3);
+    settle();
+    stim.send(stim.slot_ins(OP_VADD, 0, 45, 0, 1, 0, 0), stim.slot_ins(OP_VADD, 1, 45, 0, 1, 0, 0), 0, 3, 2);
+    settle();
+
+    // full width waits for the passes of the other hart
+    base = cycle + 4;
+    stim.send(EMPTY, stim.slot_ins(OP_VMUL, 0, 46, 2, 3, 0, 0), base, -1, 2);
+    stim.send(stim.slot_ins(OP_VADD, 1, 47, 4, 5, 0, 0), EMPTY, base + 1, 3, -1);
+    settle();
+
+    // a full-width multiply holds both halves for every pass
+    stim.send(stim.slot_ins(OP_VMUL, 1, 48, 2, 3, 0, 0), stim.slot_ins(OP_VADD, 0, 49, 4, 5, 0, 0), 0, 2, 4);
+    settle();
+
+    // a full-width pair holds both halves in both read cycles
+    stim.send(stim.slot_ins(OP_VADD, 1, 50, 2, 4, 0, 0), stim.slot_ins(OP_VADD, 0, 51, 4, 5, 0, 0), 0, 3, 4);
+    settle();
+
+    // sustained mixed widths
+    for (int k = 0; k < 80; k++)
+      stim.send(stim.random_alu(0, stim.pick(3) == 0, 32 + stim.pick(32), 2 * stim.pick(16), 2 * stim.pick(16) + 1, 0),
+           stim.random_alu(0, stim.pick(3) == 0, 32 + stim.pick(32), 2 * stim.pick(16), 2 * stim.pick(16) + 1, 0));
+    settle();
+    dump_registers();
+  endtask
+
+  // dispatch
+  task automatic run_test();
+    case (test_name)
+      "workload":  test_workload();
+      "random":    test_random();
+      "loads":     test_loads();
+      "multiply":  test_multiply();
+      "config":    test_config();
+      "reset":     test_reset();
+      "spans":     test_spans();
+      "stores":    test_stores();
+      "fullwidth": test_fullwidth();
+      default:     fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    // close with probes of both harts
+    settle();
+    probe(0, stim.pick(64));
+    probe(1, stim.pick(64));
+  endtask
+
+  // print a figure, whole numbers without a fraction
+  function automatic void figure(string name, real value);
+    if (value == real'(longint'(value)))
+      $display("FIGURE %s %0d", name, longint'(value));
+    else
+      $display("FIGURE %s %0.2f", name, value);
+  endfunction
+
+  // figures and verdict
+  task automatic finish_run();
+    foreach (stim.loads[k])
+      if (stim.loads[k].probe && !stim.loads[k].claimed)
+        fail($sformatf("probe load of hart %0d v%0d was never read", stim.loads[k].hart, stim.loads[k].index));
+    if (test_name == "workload") begin
+      if (segment_count[0] > 0)
+        figure("lanes_per_cycle", real'(segment_lanes[0]) / real'(segment_last[0] - segment_first[0] + 1));
+      if (segment_count[1] > 0)
+        $display("bench: full-width lanes per cycle %0.2f",
+                 real'(segment_lanes[1]) / real'(segment_last[1] - segment_first[1] + 1));
+      if (segment_count[2] > 0)
+        figure("macs_per_cycle", real'(segment_macs[2]) / real'(segment_last[2] - segment_first[2] + 1));
+    end
+    if (store_latency_max > 0)
+      figure("store_latency_cycles", store_latency_max);
+    if (probe_count > 0)
+      figure("load_latency_cycles", load_latency_max);
+    $display("bench: %0d cycles, %0d checks, %0d mismatches", cycle, checks, errors);
+    if (errors == 0 && checks > 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // clock
+  initial begin
+    clk = 0;
+    period_ns = 0.909;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // watchdog
+  initial begin
+    #1;
+    #(WATCHDOG_CYCLES * period_ns);
+    $display("MISMATCH watchdog after %0d cycles", cycle);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  // run
+  initial begin
+    rst_n = 0;
+    scan_en = 0;
+    scan_in = '0;
+    bnd_valid = 0;
+    bnd_data = '0;
+    ld_valid = 0;
+    ld_hart = 0;
+    ld_reg = '0;
+    ld_data = '0;
+    cycle = 0;
+    errors = 0;
+    checks = 0;
+    started = 0;
+    beat_throttle = 0;
+    load_throttle = 0;
+    store_latency_max = 0;
+    load_latency_max = 0;
+    probe_count = 0;
+    first_after_reset = 0;
+    beats_after_reset = 0;
+    loads_after_reset = 0;
+    for (int k = 0; k < 8; k++) begin
+      segment_first[k] = NO_CYCLE;
+      segment_last[k] = NO_CYCLE;
+      segment_lanes[k] = 0;
+      segment_macs[k] = 0;
+      segment_count[k] = 0;
+    end
+    request_reset_fall = 0;
+    sync_first = 0;
+    sync_second = 0;
+    reset_n_previous = 0;
+    reset_fall = 0;
+    rst_n_at_edge = 0;
+    clear_state();
+    expect_busy = 2'b00;
+    expect_hart_en = 2'b11;
+    expect_bnd_ready = 1;
+    expect_ld_ready = 1;
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    trace = $test$plusargs("trace");
+    stim = new(seed);
+    model = new(MUL_LANES);
+    $display("bench: test %s, seed %0d, period %0.3f ns", test_name, seed, period_ns);
+
+    // power-on reset
+    tick(1);
+    started = 1;
+    tick(3);
+    rst_n = 1;
+    tick(2);
+
+    run_test();
+    settle();
+    finish_run();
+  end
+
+endmodule

@@ -24,7 +24,7 @@ holds. Bench runs are named by their ``+test`` value in the testbench.
      - ``ld_ready`` is high while a buffer entry is free, readers take a
        buffered load by forwarding from T+1, and the latency counts from the
        first cycle of ``ld_valid``.
-     - ``loads`` (idle and under full split issue), figure
+     - ``loads`` (idle) and ``workload`` (under full split issue), figure
        ``load_latency_cycles``
    * - R2
      - Back-to-back loads to an even and an odd register: the second grant
@@ -33,8 +33,9 @@ holds. Bench runs are named by their ``+test`` value in the testbench.
      - serious
      - The write slot is reserved in T+1, after capture. Two buffer entries
        give bursts of two and two loads in seven cycles.
-     - ``loads`` (pairs of equal and opposite parity under full issue) and
-       the write-port assertion in the bank
+     - ``loads`` (pairs of equal and opposite parity under full issue), and
+       the write-port assertion in the bank, which the four-state runs of the
+       bench evaluate
    * - R3
      - A half-width add to r8 issued in cycle 14 wrote after a load to r8
        transferred in cycle 15.
@@ -49,7 +50,7 @@ holds. Bench runs are named by their ``+test`` value in the testbench.
      - serious
      - Multiply sources are read once and held for every pass. Forwarding
        covers every read of a buffered load.
-     - ``load_sources``
+     - ``multiply``
    * - R5
      - A hart 0 packet disabling hart 1 waited behind a stalled add, ran after
        a later hart 1 packet that enabled hart 1, and disabled it again.
@@ -70,7 +71,8 @@ holds. Bench runs are named by their ``+test`` value in the testbench.
      - serious
      - Every functional clock gate enable is ORed with the synchronized
        reset.
-     - ``mac_after_reset``, and the four-state reset simulation
+     - ``reset`` (a multiply-accumulate as the first bundle after reset),
+       and the four-state reset check
    * - R8
      - A first count of 92,000 cells would move ``MUL_LANES`` to 8 as the
        nearer size and halve the multiply-accumulate rate.
@@ -105,12 +107,13 @@ holds. Bench runs are named by their ``+test`` value in the testbench.
      - minor
      - The project keeps its own two-port masked model with X on a same-edge
        read and write of one word.
-     - macro model unit test
+     - the macro model unit test
    * - R13
      - SDFH has only QN, so a chain inverts when its length is odd.
      - minor
      - The scan shift test takes each chain's polarity from the netlist.
-     - scan shift simulation (with the routed netlist)
+     - the scan shift simulation, with each chain's polarity traced in the
+       netlist
    * - R14
      - With ``scan_en`` high, outputs and macro write enables toggle while
        ``rst_n`` is low.
@@ -121,7 +124,8 @@ holds. Bench runs are named by their ``+test`` value in the testbench.
      - A 60 ps macro clock lead built at SS is about 33 ps at FF.
      - minor
      - The lead is set at FF, at least 60 ps, and hold repair covers the rest.
-     - clock tree report at FF, hold at FF in sign-off
+     - the clock report of the macro lead at FF, and hold at FF in
+       sign-off
    * - R16
      - Link pins at the north edge centre fall on macros.
      - minor

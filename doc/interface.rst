@@ -373,8 +373,7 @@ element value becomes the largest value, and one below the smallest becomes the
 smallest. Otherwise the low bits of the exact result are kept. Right shifts of
 ``VSRA``, ``VMUL`` and ``VACC`` are rounded by the hart's rounding bit: with
 rounding set and s above 0, 2^(s-1) is added to the exact value before the
-shift. A rounded ``VSRA`` result can still exceed the element range only by
-one step at the top, and it then saturates or wraps like the others.
+shift. A rounded ``VSRA`` result always stays within the element range.
 
 Multiplies
 ~~~~~~~~~~

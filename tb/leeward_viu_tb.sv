@@ -93,6 +93,13 @@ module leeward_viu_tb;
     bit           claimed;
   } load_t;
 
+  typedef struct {
+    int          op;
+    int          vs1;
+    int          vs2;
+    logic [18:0] imm;
+  } limit_op_t;
+
   // stimulus queues and generators
   class viu_stimulus;
 
@@ -1202,7 +1209,176 @@ module leeward_viu_tb;
         stim.send(stim.store(1, 56 + k, 12'h700 + k), stim.store(1, 56 + k, 12'h710 + k));
       settle();
     end
+
+    limit_cases();
     format_all(0, 0, 0);
+  endtask
+
+  // limit cases: pattern registers and destinations
+  localparam int LIMIT_PATTERN = 48;
+  localparam int LIMIT_DEST    = 20;
+  localparam int LIMIT_BATCH   = 24;
+
+  // pattern kinds
+  localparam int PATTERN_TOP     = 0;
+  localparam int PATTERN_BOTTOM  = 1;
+  localparam int PATTERN_EVEN    = 2;
+  localparam int PATTERN_ODD     = 3;
+  localparam int PATTERN_QUARTER = 4;
+  localparam int PATTERN_RANDOM  = 5;
+
+  limit_op_t limit_ops [$];
+
+  // One register per pattern kind: the largest or smallest element everywhere, the two alternating,
+  // a quarter of the range past the middle with alternating signs, or random data.
+  function automatic logic [511:0] limit_pattern(int format, int kind);
+    logic [511:0] value;
+    int bytes;
+    longint top;
+    longint bottom;
+    value = stim.random512();
+    if (kind == PATTERN_RANDOM)
+      return value;
+    bytes = element_bytes(format);
+    top = (64'sd1 <<< (8 * bytes - 1)) - 1;
+    bottom = -(64'sd1 <<< (8 * bytes - 1));
+    for (int e = 0; e < 64 / bytes; e++) begin
+      longint element;
+      case (kind)
+        PATTERN_TOP:    element = top;
+        PATTERN_BOTTOM: element = bottom;
+        PATTERN_EVEN:   element = (e % 2 == 0) ? top : bottom;
+        PATTERN_ODD:    element = (e % 2 == 0) ? bottom : top;
+        default:        element = (e % 2 == 0) ? (top >>> 1) + 1 : (bottom >>> 1) - 1;
+      endcase
+      value = set_element(value, e * bytes, bytes, element);
+    end
+    return value;
+  endfunction
+
+  // queue one operation of a limit round, its sources named by pattern kind
+  function automatic void limit_op(int op, int vs1, int vs2, int span = 0, bit shuf_b = 0, int shift = 0,
+                                   bit clear = 0);
+    limit_op_t entry;
+    entry.op = op;
+    entry.vs1 = LIMIT_PATTERN + vs1;
+    entry.vs2 = LIMIT_PATTERN + vs2;
+    entry.imm = stim.alu_imm(span, 0, shuf_b, shift, clear);
+    limit_ops.push_back(entry);
+  endfunction
+
+  // Issue the listed operations on both halves at once, then at full width from each hart, and store
+  // every destination at full width. A VMAC has no destination and its accumulators are read by the VACC
+  // that follows it in the list.
+  task automatic limit_round();
+    for (int shape = 0; shape < 3; shape++) begin
+      int first;
+      first = 0;
+      while (first < limit_ops.size()) begin
+        int last;
+        int written [$];
+        last = first;
+        written.delete();
+
+        // send one batch
+        while (last < limit_ops.size() && written.size() < LIMIT_BATCH) begin
+          limit_op_t entry;
+          logic [47:0] slot [2];
+          int vd;
+          entry = limit_ops[last];
+          vd = (entry.op == OP_VMAC) ? 0 : LIMIT_DEST + written.size();
+          for (int h = 0; h < 2; h++)
+            slot[h] = stim.slot_ins(entry.op, shape != 0, vd, entry.vs1, entry.vs2, 0, entry.imm);
+          if (shape == 1)
+            slot[1] = EMPTY;
+          if (shape == 2)
+            slot[0] = EMPTY;
+          stim.send(slot[0], slot[1]);
+          if (entry.op != OP_VMAC)
+            written.push_back(vd);
+          last++;
+        end
+
+        // store the batch
+        foreach (written[k])
+          stim.send(shape == 2 ? EMPTY : stim.store(1, written[k], 12'ha00 + 16 * shape + k),
+                    shape == 1 ? EMPTY : stim.store(1, written[k], 12'hb00 + 16 * shape + k));
+        settle();
+        first = last;
+      end
+    end
+    limit_ops.delete();
+  endtask
+
+  // saturation at both limits and shifts of every count, in every format and mode
+  task automatic limit_cases();
+    for (int format = 0; format < 3; format++) begin
+      int element_span;
+      int bits;
+      element_span = (format == FMT_64X8) ? 1 : (format == FMT_16X32) ? 3 : 2;
+      bits = 8 * element_bytes(format);
+
+      // load the patterns of this format into both harts
+      for (int kind = PATTERN_TOP; kind <= PATTERN_RANDOM; kind++)
+        for (int h = 0; h < 2; h++)
+          void'(stim.load(h, LIMIT_PATTERN + kind, limit_pattern(format, kind)));
+      settle();
+
+      for (int mode = 0; mode < 2; mode++) begin
+        // saturate and round, then wrap and truncate
+        format_all(format, mode == 0, mode == 0);
+        $display("bench: cycle %0d, saturation limits, format %0d, saturation %0d", cycle, format, mode == 0);
+
+        // sums and differences past both limits
+        limit_op(OP_VADD, PATTERN_TOP, PATTERN_TOP);
+        limit_op(OP_VADD, PATTERN_BOTTOM, PATTERN_BOTTOM);
+        limit_op(OP_VADD, PATTERN_EVEN, PATTERN_EVEN);
+        limit_op(OP_VADD, PATTERN_QUARTER, PATTERN_QUARTER);
+        limit_op(OP_VSUB, PATTERN_TOP, PATTERN_BOTTOM);
+        limit_op(OP_VSUB, PATTERN_BOTTOM, PATTERN_TOP);
+        limit_op(OP_VSUB, PATTERN_EVEN, PATTERN_ODD);
+        limit_op(OP_VBFLY, PATTERN_TOP, PATTERN_BOTTOM, element_span);
+        limit_op(OP_VBFLY, PATTERN_BOTTOM, PATTERN_TOP, element_span);
+        limit_op(OP_VBFLY, PATTERN_EVEN, PATTERN_EVEN, element_span, 1);
+        limit_op(OP_VBFLY, PATTERN_QUARTER, PATTERN_ODD, 5);
+
+        // left shifts past both limits, and rounded right shifts at the top
+        limit_op(OP_VSLL, PATTERN_TOP, PATTERN_TOP, 0, 0, 1);
+        limit_op(OP_VSLL, PATTERN_BOTTOM, PATTERN_BOTTOM, 0, 0, 1);
+        limit_op(OP_VSLL, PATTERN_QUARTER, PATTERN_QUARTER, 0, 0, 1);
+        limit_op(OP_VSLL, PATTERN_EVEN, PATTERN_EVEN, 0, 0, bits - 1);
+        limit_op(OP_VSRA, PATTERN_TOP, PATTERN_TOP, 0, 0, 1);
+        limit_op(OP_VSRA, PATTERN_EVEN, PATTERN_EVEN, 0, 0, bits - 1);
+
+        // products past both limits
+        limit_op(OP_VMUL, PATTERN_BOTTOM, PATTERN_BOTTOM);
+        limit_op(OP_VMUL, PATTERN_BOTTOM, PATTERN_TOP);
+        limit_op(OP_VMUL, PATTERN_EVEN, PATTERN_BOTTOM);
+        limit_op(OP_VMUL, PATTERN_QUARTER, PATTERN_ODD, 0, 0, 3);
+
+        // Accumulate four products of one sign, which passes the 32-bit limit of 16x32 as well.
+        for (int kind = PATTERN_TOP; kind <= PATTERN_EVEN; kind++) begin
+          for (int k = 0; k < 4; k++)
+            limit_op(OP_VMAC, kind, PATTERN_BOTTOM, 0, 0, 0, k == 0);
+          limit_op(OP_VACC, 0, 0, 0, 0, 0);
+          limit_op(OP_VACC, 0, 0, 0, 0, 1);
+          limit_op(OP_VACC, 0, 0, 0, 0, 2);
+        end
+        limit_round();
+
+        // every shift count both ways, on random and limit data
+        $display("bench: cycle %0d, shifts, format %0d, saturation %0d", cycle, format, mode == 0);
+        for (int shift = 0; shift < 32; shift++) begin
+          limit_op(OP_VSLL, PATTERN_RANDOM, PATTERN_RANDOM, 0, 0, shift);
+          limit_op(OP_VSRA, PATTERN_RANDOM, PATTERN_RANDOM, 0, 0, shift);
+          if (shift % 4 == 1) begin
+            limit_op(OP_VSLL, PATTERN_ODD, PATTERN_ODD, 0, 0, shift);
+            limit_op(OP_VSRA, PATTERN_ODD, PATTERN_ODD, 0, 0, shift);
+          end
+        end
+        limit_round();
+      end
+    end
   endtask
 
   // enables in link order, drops and the sticky error

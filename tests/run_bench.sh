@@ -1,9 +1,11 @@
 #!/bin/sh
 # Testbench runs
 #
-# usage: tests/run_bench.sh [--four-state] [--only NAME]
+# usage: tests/run_bench.sh [--four-state] [--only NAME] [--build DIR]
 # --four-state also runs every bench run under the simulator that VIU_SIM names
 # (the script adds -f LIST --top TOP and the plusargs).
+# --build puts the builds and logs in DIR instead of the shared bench folder, so
+# that a copy of the tree under build/ can run beside the main one.
 
 set -u
 
@@ -15,6 +17,12 @@ while [ $# -gt 0 ]; do
   case "$1" in
     --four-state) four_state=1 ;;
     --only) shift; only=$1 ;;
+    --build)
+      shift
+      case "$1" in
+        /*) build=$1 ;;
+        *) build=$(pwd)/$1 ;;
+      esac ;;
     *) echo "run_bench: unknown argument $1"; exit 2 ;;
   esac
   shift

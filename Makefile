@@ -80,8 +80,9 @@ $(RESULTS_DIR)/4_3_place.odb: $(RESULTS_DIR)/4_2_scan_stitch.odb \
 		$(call stamps,flow/place.tcl flow/settings/placement.tcl flow/settings/floorplan.tcl $(LOAD) $(CONSTRAINTS))
 	$(call run_stage,4_3_place,$(PNR) flow/place.tcl)
 
-LOAD_CORNERS := flow/load_corners.tcl flow/settings/synthesis.tcl flow/stage_timing.tcl
+LOAD_CORNERS := flow/load_corners.tcl flow/settings/synthesis.tcl flow/stage_reports.tcl
 CLOCK_SETTINGS := flow/settings/clock_tree.tcl flow/settings/floorplan.tcl flow/settings/placement.tcl
+ROUTE_SETTINGS := flow/settings/routing.tcl flow/settings/clock_tree.tcl flow/settings/floorplan.tcl
 
 .PHONY: clock-tree global-route detail-route finish gds
 
@@ -96,18 +97,16 @@ $(RESULTS_DIR)/5_1_clock_tree.odb: $(RESULTS_DIR)/4_3_place.odb \
 	$(call run_stage,5_1_clock_tree,$(PNR) flow/clock_tree.tcl)
 
 $(RESULTS_DIR)/5_2_global_route.odb: $(RESULTS_DIR)/5_1_clock_tree.odb \
-		$(call stamps,flow/global_route.tcl flow/settings/routing.tcl $(CLOCK_SETTINGS) $(LOAD_CORNERS) $(CONSTRAINTS))
+		$(call stamps,flow/global_route.tcl $(ROUTE_SETTINGS) $(LOAD_CORNERS) $(CONSTRAINTS))
 	$(call run_stage,5_2_global_route,$(PNR) flow/global_route.tcl)
 
 $(RESULTS_DIR)/5_3_detail_route.odb: $(RESULTS_DIR)/5_2_global_route.odb \
-		$(call stamps,flow/detail_route.tcl flow/settings/routing.tcl $(CLOCK_SETTINGS) $(LOAD_CORNERS) $(CONSTRAINTS))
+		$(call stamps,flow/detail_route.tcl $(ROUTE_SETTINGS) $(LOAD_CORNERS) $(CONSTRAINTS))
 	$(call run_stage,5_3_detail_route,$(PNR) flow/detail_route.tcl)
 
-$(RESULTS_DIR)/6_final.odb: $(RESULTS_DIR)/5_3_detail_route.odb \
-		$(call stamps,flow/finish.tcl flow/settings/routing.tcl $(CLOCK_SETTINGS) $(LOAD_CORNERS) $(CONSTRAINTS))
+$(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/6_final.v &: $(RESULTS_DIR)/5_3_detail_route.odb \
+		$(call stamps,flow/finish.tcl $(ROUTE_SETTINGS) $(LOAD_CORNERS) $(CONSTRAINTS))
 	$(call run_stage,6_finish,$(PNR) flow/finish.tcl)
-
-$(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/6_final.v: $(RESULTS_DIR)/6_final.odb
 
 # Merge the cell layouts into the final layout; the macros have none
 LAYOUT_VIEWS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
@@ -116,7 +115,7 @@ LAYOUT_VIEWS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 CELL_LAYOUTS = $(foreach flavour,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 
 $(RESULTS_DIR)/6_final.gds: $(RESULTS_DIR)/6_final.def $(call stamps,flow/merge_gds.py)
-	$(call run_stage,6_gds,$(GDS_MERGE) flow/merge_gds.py -rd layout=$(RESULTS_DIR)/6_final.def \
+	$(call run_stage,6_gds,$(GDS_MERGE) flow/merge_gds.py -rd def_file=$(RESULTS_DIR)/6_final.def \
 		-rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(LAYOUT_VIEWS)" -rd gds="$(CELL_LAYOUTS)" \
 		-rd allow_empty='fakeregfile_.*' -rd out=$@)
 

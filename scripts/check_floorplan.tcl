@@ -72,12 +72,12 @@ if {![catch {open $::env(CHECK_NETLIST)} channel]} {
     close $channel
 }
 
-# Sum the placed cells, taps aside
+# Sum the placed cells, taps and fillers aside
 set placed_area 0.0
 set flavour_counts [dict create L 0 R 0 SL 0]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master getType] eq "CORE_WELLTAP"} continue
+    if {[$master getType] in {CORE_WELLTAP CORE_SPACER}} continue
     if {[regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> flavour]} { dict incr flavour_counts $flavour }
     set placed_area [expr {$placed_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
@@ -270,10 +270,29 @@ foreach net [$block getNets] {
         }
     }
 }
+
+# Check the routed signal wires and vias too, where the design is routed
+set routed 0
+set decoder [odb::dbWireDecoder]
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    incr routed
+    $decoder begin $wire
+    while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+        set layer [$decoder getLayer]
+        if {[$layer getRoutingLevel] > $top_level} {
+            lappend high "wire of [$net getName] on [$layer getName]"
+            break
+        }
+    }
+}
+set scope [expr {$routed ? "signal pin, special wire or wire of $routed routed nets" : "signal pin or special wire, not routed"}]
 set settings_ok [expr {[regexp {^M\d+-(M\d+)$} $signal_layers -> highest] && $highest eq $top_signal_layer && $top_signal_layer eq "M7"}]
 item routing_layers [expr {$settings_ok && ![llength $high]}] \
     [expr {[llength $high] ? "[llength $high] above $top_signal_layer, first [lindex $high 0]" : \
-        "signals $signal_layers, no signal pin or special wire above $top_signal_layer"}]
+        "signals $signal_layers, no $scope above $top_signal_layer"}]
 
 # Find what a net reaches through buffers and inverters, with its polarity, by the kit's cell names
 proc reached {net inverted} {

@@ -410,7 +410,7 @@ which is the specification's limit.
 
 The analysis feeds each rail at two points on M9, on the vertical centre
 line of the core at a quarter and three quarters of its height, with VDD and
-VSS one strap pitch apart. The two points of a rail are about 88 um apart and
+VSS one strap pitch apart. The two points of a rail are about 91 um apart and
 stand for power bumps on a pitch of about 90 um, a realistic density over a
 block of 140 x 175 um inside the SoC. A feed along every strap would show the
 drop of an ideal upper grid and hide the real one. The worst drop is

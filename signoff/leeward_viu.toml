@@ -57,3 +57,8 @@ output_ns = [0.0, 0.410]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 3
+
+# Two bumps a rail on M9, a quarter and three quarters up the core centre line
+[power]
+sources.VDD = [["M9", 79.76, 47.79], ["M9", 79.76, 139.05]]
+sources.VSS = [["M9", 68.96, 47.79], ["M9", 68.96, 139.05]]

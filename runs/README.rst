@@ -49,3 +49,13 @@ file named in the last column.
      - not run
      - 17,099
      - ``003_placement.rst``
+   * - first routed layout
+     - b93bec4
+     - GDS
+     - +31.0 (sign-off, SS)
+     - 0
+     - +6.4 (sign-off, FF)
+     - 37 tracks at global route
+     - 0
+     - 13,910
+     - ``004_routed.rst``

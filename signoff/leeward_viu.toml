@@ -19,6 +19,27 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# Scan is stitched in the layout flow
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement, so only the layout has scan"
+
+# Reset pin into the synchronizer
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.stage1", "u_reset_sync.stage2"]
+modes = ["func"]
+reason = "rst_n is asserted asynchronously by the SoC and released through the two-stage synchronizer"
+
+# Ignored immediate bits of both slots
+[[allow]]
+what = "unread_input"
+names = ["bnd_data[12]", "bnd_data[13]", "bnd_data[14]", "bnd_data[15]", "bnd_data[16]", "bnd_data[17]", "bnd_data[18]", "bnd_data[60]", "bnd_data[61]", "bnd_data[62]", "bnd_data[63]", "bnd_data[64]", "bnd_data[65]", "bnd_data[66]"]
+reason = "immediate bits 18:12 of each slot are ignored by every operation, as the interface document states"
+
 # Ports that the specification gives no budget, and mode shift
 
 [[timing.port]]

@@ -59,3 +59,13 @@ file named in the last column.
      - 0
      - 13,910
      - ``004_routed.rst``
+   * - first whole sign-off
+     - 672d713
+     - sign-off
+     - +31.0 (SS)
+     - 0
+     - +6.4 (FF)
+     - as above
+     - 0
+     - 13,910
+     - ``005_first_signoff.rst``

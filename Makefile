@@ -150,7 +150,10 @@ tools-check:
 # Unit tests and the four-state reset check
 export VIU_SIM := $(SIM_RUN)
 
-.PHONY: unit-tests reset-x
+.PHONY: bench unit-tests reset-x
+
+bench:
+	tests/run_bench.sh --four-state
 
 unit-tests:
 	tests/unit/run_macro_model.sh
@@ -199,3 +202,10 @@ $(EQUIV_DIR)/netlists/%.v: THREADS = 4
 $(EQUIV_DIR)/netlists/%.v: $(RESULTS_DIR)/%.odb scripts/write_netlist.tcl
 	@mkdir -p $(@D)
 	NETLIST_DB=$< NETLIST_OUT=$@ $(PNR) scripts/write_netlist.tcl
+
+# Feed points of the static drop analysis, from the power grid database
+.PHONY: power-feed
+
+power-feed: $(RESULTS_DIR)/2_2_power_grid.odb scripts/power_feed.tcl
+	FEED_DB=$< FEED_OUT=$(REPORTS_DIR)/power_feed.toml $(PNR) scripts/power_feed.tcl
+	@cat $(REPORTS_DIR)/power_feed.toml

@@ -405,19 +405,107 @@ Power
 
 The grid has rails on M1 and M2, straps on M5 and M6, and a mesh on M7, M8
 and M9. M5 straps run over each macro and drop onto its M4 supply stripes.
-Static IR drop must stay within 3% per rail with each macro taken at 1.2 mW,
-which is the specification's limit.
+M8 and M9 carry only power. Static IR drop must stay within 3% per rail with
+each macro taken at 1.2 mW, which is the specification's limit. Pitches in the
+table run from one strap to the next of the same net.
 
-The analysis feeds each rail at two points on M9, on the vertical centre
-line of the core at a quarter and three quarters of its height, with VDD and
-VSS one strap pitch apart. The two points of a rail are about 91 um apart and
-stand for power bumps on a pitch of about 90 um, a realistic density over a
-block of 140 x 175 um inside the SoC. A feed along every strap would show the
-drop of an ideal upper grid and hide the real one. The worst drop is
-expected in the corners over the macro rows, about 83 um from the nearest
-feed. The sixteen macros alone draw 19.2 mW, about 30 mA at 0.63 V. The logic
-current comes from the activity of the testbench's sustained workload.
+.. list-table:: Grid layers
+   :header-rows: 1
 
+   * - Layer
+     - Width
+     - Pitch
+     - Note
+   * - M1, M2
+     - 0.018 um
+     - every row
+     - cell rails
+   * - M5
+     - 0.12 um
+     - 5.4 um, 2.16 um over macros
+     - drops onto the rails and the macro pins
+   * - M6
+     - 0.288 um
+     - 5.4 um
+     -
+   * - M7
+     - 0.544 um
+     - 10.8 um
+     - widest width the layer allows; M7 also carries signals
+   * - M8, M9
+     - 2.0 um
+     - 6.4 um
+     - VDD and VSS alternate 3.2 um apart, with 1.2 um gaps
+
+At TT the block draws 146 mW, about 0.21 A a rail, or 5.5 W/mm2 over the
+core. The limit is 21 mV, so the grid between the bumps and the cells may
+present only about 0.1 ohm on average. The sign-off resistances make M7 to M9
+0.4 ohm a square. Straps of 1.6 um at 21.6 um gave each net 5.4 ohm a square
+on M8 and on M9, and a pad that lands on one crossing pushes its whole
+current through four segments of 5.4 ohm. At 2.0 um on 6.4 um each net has
+1.3 ohm a square on both layers. M8 cannot be made wider, because the
+technology caps its width at 2.0 um, and the gaps stay above the 1.0 um that
+wide wires need.
+
+The analysis feeds each rail at bump pads. You should take the SoC's
+flip-chip micro-bump array to pass over the block as in the table, with VDD
+and VSS alternating like a checkerboard and the array centred on the core.
+A pad connects to every strap of its net that passes wholly under it. Each
+pad is therefore one source point at every crossing of its net's M8 and M9
+straps inside the pad, and nowhere else. Straps of one net are 6.4 um apart,
+so a 16 um pad covers at least two M9 straps of its net wherever the array
+falls.
+
+.. list-table:: Feed of the static drop analysis
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - bump pitch
+     - 43.2 um across, 41.6 um up
+   * - pad
+     - 16 x 16 um
+   * - pads on the block
+     - 4 columns by 5 rows, 10 VDD and 10 VSS
+   * - pad centres
+     - x = 10.37, 53.57, 96.77, 139.97 um; y = 10.22, 51.82, 93.42, 135.02,
+       176.62 um; VDD where column and row add to an even number
+   * - source points
+     - 4 or 6 a pad, 48 for VDD and 52 for VSS
+   * - current
+     - about 21 mA a pad
+
+A pitch of 40 to 50 um and pads of about 16 um are those of the micro-bumps
+over a logic die, so ten pads a rail is what the block would get inside the
+SoC. A feed along every strap would show the drop of an ideal upper grid and
+hide the real one. The block is analysed alone, so the bumps just outside it
+feed nothing here. The worst drop is expected at the core edges and corners,
+up to about 50 um from the nearest pad of the net.
+
+The feed points in the sign-off configuration are written from the power
+grid database by ``make power-feed``. The sign-off command's power and drop
+checks on a layout built with this grid (run ``build/signoff/ir_try1``, on
+the grid scripts committed with this section) gave the second row of the
+table, and the whole run on commit b93bec4 the first. Power was 146.5 mW. VSS meets the
+limit. VDD misses it only at two macros of the east column, whose nearest
+VDD pads are 36 to 47 um away and which draw their current through the M5
+macro straps. Standard cells stay within 17 mV on VDD.
+
+.. list-table:: Static drop
+   :header-rows: 1
+
+   * - Grid and feed
+     - VDD
+     - VSS
+     - Worst spot
+   * - 1.6 um M8 and M9 at 21.6 um, two points a rail
+     - 53.9% (377 mV)
+     - 41.4%
+     - macro ``u_bank0.u_col0.u_ram``
+   * - 2.0 um M8 and M9 at 6.4 um, pads as above
+     - 3.74% (26.2 mV)
+     - 2.67% (18.7 mV)
+     - macro ``u_bank3.u_col3.u_ram`` at (144.0, 170.6) on VDD
 
 Timing budgets
 --------------

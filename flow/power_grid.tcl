@@ -17,8 +17,13 @@ add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width $mesh_m7_width -pitch $mesh_pitch -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width $mesh_top_width -pitch $top_mesh_pitch -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width $mesh_top_width -pitch $top_mesh_pitch -offset 2.0
+
+# Interleave VDD and VSS evenly on M8 and M9. M9 starts at 1.0 so that its last strap still ends inside the core.
+set top_mesh_spacing [expr {$top_mesh_pitch / 2 - $top_mesh_width}]
+add_pdn_stripe -grid core -layer M8 -width $top_mesh_width -spacing $top_mesh_spacing -pitch $top_mesh_pitch -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width $top_mesh_width -spacing $top_mesh_spacing -pitch $top_mesh_pitch -offset 1.0
+
+# Connect the lower layers
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

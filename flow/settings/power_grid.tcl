@@ -5,5 +5,14 @@ set strap_pitch 5.4
 set macro_strap_pitch 2.16
 set mesh_pitch 10.8
 set mesh_m7_width 0.544
-set mesh_top_width 1.6
-set top_mesh_pitch 21.6
+
+# Upper mesh on M8 and M9, pitch between straps of one net
+set top_mesh_width 2.0
+set top_mesh_pitch 6.4
+
+# Bump array over the block, centred on the core, VDD and VSS in a checkerboard
+set bump_pitch_x 43.2
+set bump_pitch_y 41.6
+set bump_columns 4
+set bump_rows 5
+set bump_pad 16.0

@@ -69,3 +69,13 @@ file named in the last column.
      - 0
      - 13,910
      - ``005_first_signoff.rst``
+   * - power grid and bump feed
+     - 22340b6
+     - GDS, power and drop
+     - +38.2 (flow, SS)
+     - 0
+     - +5.3 (flow, FF)
+     - not recorded
+     - 0
+     - not recorded
+     - ``006_power_grid.rst``

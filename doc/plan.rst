@@ -430,7 +430,7 @@ table run from one strap to the next of the same net.
      -
    * - M7
      - 0.544 um
-     - 10.8 um
+     - 10.6 um
      - widest width the layer allows; M7 also carries signals
    * - M8, M9
      - 2.0 um
@@ -483,13 +483,15 @@ feed nothing here. The worst drop is expected at the core edges and corners,
 up to about 50 um from the nearest pad of the net.
 
 The feed points in the sign-off configuration are written from the power
-grid database by ``make power-feed``. The sign-off command's power and drop
-checks on a layout built with this grid (run ``build/signoff/ir_try1``, on
-the grid scripts committed with this section) gave the second row of the
-table, and the whole run on commit b93bec4 the first. Power was 146.5 mW. VSS meets the
-limit. VDD misses it only at two macros of the east column, whose nearest
-VDD pads are 36 to 47 um away and which draw their current through the M5
-macro straps. Standard cells stay within 17 mV on VDD.
+grid database by ``make power-feed``. The first row of the table below comes
+from the whole sign-off run on commit b93bec4. The second comes from the
+sign-off command's power and drop checks on a layout with the new M8 and M9
+mesh and M7 at 10.8 um (run ``build/signoff/ir_try1``). There VDD missed only
+at the two east-column macros, because the last VDD strap on M7 ended west of
+them and their current came along the M6 straps. With M7 at 10.6 um a strap
+of each net lies over the macros at both ends of each row, and the third row
+(run ``build/signoff/ir_try2``, on the grid scripts committed with this
+section) meets the limit on both rails. Power was 146.3 mW.
 
 .. list-table:: Static drop
    :header-rows: 1
@@ -502,10 +504,18 @@ macro straps. Standard cells stay within 17 mV on VDD.
      - 53.9% (377 mV)
      - 41.4%
      - macro ``u_bank0.u_col0.u_ram``
-   * - 2.0 um M8 and M9 at 6.4 um, pads as above
+   * - 2.0 um M8 and M9 at 6.4 um, M7 at 10.8 um, pads as above
      - 3.74% (26.2 mV)
      - 2.67% (18.7 mV)
      - macro ``u_bank3.u_col3.u_ram`` at (144.0, 170.6) on VDD
+   * - 2.0 um M8 and M9 at 6.4 um, M7 at 10.6 um, pads as above
+     - 2.84% (19.9 mV)
+     - 2.59% (18.1 mV)
+     - macro ``u_bank2.u_col1.u_ram`` at (42.8, 170.6) on VDD
+
+These figures take each macro at 1.2 mW and rest on the activity of the
+bench's workload, so they are estimates.
+
 
 Timing budgets
 --------------

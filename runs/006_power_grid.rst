@@ -34,7 +34,7 @@ the sign-off command's power and drop checks ran on it (run
      - 53.9% (377 mV)
      - 41.4% (289 mV)
      - ``u_bank0.u_col0.u_ram``
-   * - 2.0 um at 6.4 um, bump array (commit 22340b6)
+   * - 2.0 um at 6.4 um, M7 at 10.8 um, bump array (commit 22340b6)
      - 146.5
      - 3.74% (26.2 mV)
      - 2.67% (18.7 mV)
@@ -43,9 +43,33 @@ the sign-off command's power and drop checks ran on it (run
 The layout with the new grid kept setup at +38.2 ps (SS) and hold at +5.3 ps
 (FF) in the flow's own final timing, with no router violation.
 
-VDD still misses at the two east-column macros, 36 to 47 um from the nearest
-VDD pad. The last VDD strap on M7 lies at x = 138.2 um, west of the north-east
-and south-east macros (x = 139.8 to 148.2 um), so their VDD current reaches
-them along the M6 straps. The block is analysed alone, so bumps just outside
-it feed nothing here, which makes the edges pessimistic. The drop stays open in
-``signoff/pending``.
+VDD still missed at the two east-column macros, 36 to 47 um from the nearest
+VDD pad. The last VDD strap on M7, at a pitch of 10.8 um, lay at x = 138.2 um,
+west of the north-east and south-east macros (x = 139.8 to 148.2 um), so
+their VDD current reached them along the M6 straps. At a pitch of 10.6 um the
+M7 pattern fits the core width with a strap of each net over the macros at
+both ends of each row. The layout was rebuilt once more with that pitch, and
+the power and drop checks ran again (run ``build/signoff/ir_try2``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid and feed
+     - Power (mW)
+     - VDD drop
+     - VSS drop
+     - Worst spot
+   * - as above, M7 at 10.6 um
+     - 146.3
+     - 2.84% (19.9 mV)
+     - 2.59% (18.1 mV)
+     - ``u_bank2.u_col1.u_ram`` at (42.8, 170.6)
+
+Both rails now meet the specification's 3%. That layout kept setup at
++27.0 ps (SS) and hold at +7.1 ps (FF) in the flow's final timing, with no
+router violation. The sign-off command's placement, grid, electrical, slack
+and routing checks passed on the layout of the first trial (run
+``build/signoff/pdn_layout``: setup +44.7 ps, hold +5.3 ps). No whole
+sign-off run has been made on the final grid yet. The block is analysed alone,
+so bumps just outside it feed nothing here, which makes the edges
+pessimistic.

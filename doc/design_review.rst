@@ -1,11 +1,11 @@
 Leeward-VIU design review
 =========================
 
-The plan was reviewed before any design work by reviewers who had no part in it
-and were given only the requirements and the plan. Each finding below was shown
-with a failing case, and the plan was changed before the RTL was written. The
-last column names the bench run, directed test or flow run that shows the fix
-holds. Bench runs are named by their ``+test`` value in the testbench.
+The plan was reviewed before any design work, against the requirements
+alone. Each finding below has a failing case, and the plan was changed before
+the RTL was written. The last column names the bench run, directed test or
+flow run that shows the fix holds. Bench runs are named by their ``+test``
+value in the testbench.
 
 .. list-table::
    :header-rows: 1

@@ -37,8 +37,9 @@ Hand-off views
      - store and load latency in cycles, measured by the testbench against
        the specification's bounds
 
-All of these views come from the routed database. The block has not been
-routed yet, and none of them exists (see Open items).
+All of these views come from the routed database. ``make gds`` builds the
+GDS, the routed netlist, the DEF and the SPEF. The LEF and Liberty abstracts
+are not built yet (see Open items).
 
 .. list-table:: Port latency table
    :header-rows: 1
@@ -48,11 +49,11 @@ routed yet, and none of them exists (see Open items).
      - Measured
    * - ``store_latency_cycles``, issue to ``st_valid``
      - at most 5
-     - not yet measured
+     - 5 in every bench run
    * - ``load_latency_cycles``, first cycle of ``ld_valid`` to the first
        instruction that reads the loaded value
      - at most 4
-     - not yet measured
+     - 1 in every bench run
 
 
 Pins and neighbours
@@ -227,10 +228,10 @@ after the block's 3%.
 Open items
 ----------
 
-The block has not been routed. There is no GDS, routed netlist, SPEF, LEF or
-Liberty abstract yet, and the port latencies have not been measured. The SDC
-of both modes exists but has not yet been checked against a routed design.
-Sign-off has not been run, so the block is not signed off.
+The block is routed to GDS, and the SDC of both modes passes the sign-off
+command's constraint checks on the routed design. The LEF and Liberty
+abstracts at SS and FF are not built yet. No whole sign-off run has been made
+on the final power grid, so the block is not signed off.
 
 The outline is fixed at RTL freeze. Until then the block size of about 140 x
 175 um is an estimate, as are the sizes, budgets and margins derived in

@@ -79,3 +79,13 @@ file named in the last column.
      - 0
      - not recorded
      - ``006_power_grid.rst``
+   * - M7 power pitch 10.6 um
+     - 51ecb88
+     - GDS, power and drop
+     - +27.0 (flow, SS)
+     - 0
+     - +7.1 (flow, FF)
+     - not recorded
+     - 0
+     - not recorded
+     - ``006_power_grid.rst``

@@ -119,6 +119,19 @@ $(RESULTS_DIR)/6_final.gds: $(RESULTS_DIR)/6_final.def $(call stamps,flow/merge_
 		-rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(LAYOUT_VIEWS)" -rd gds="$(CELL_LAYOUTS)" \
 		-rd allow_empty='fakeregfile_.*' -rd out=$@)
 
+# Block views for the top level, one corner a run; the slow run writes the LEF
+ABSTRACT_INPUTS := flow/abstract.tcl flow/settings/synthesis.tcl constraints/abstract.sdc \
+	constraints/core_clock.sdc constraints/derate.sdc
+
+.PHONY: abstracts
+
+abstracts: $(RESULTS_DIR)/leeward_viu_ss.lib $(RESULTS_DIR)/leeward_viu_ff.lib
+
+$(RESULTS_DIR)/leeward_viu_%.lib: $(RESULTS_DIR)/6_final.odb $(call stamps,$(ABSTRACT_INPUTS))
+	$(call run_stage,7_abstract_$*,VIEW_CORNER=$* $(PNR) flow/abstract.tcl)
+
+$(RESULTS_DIR)/leeward_viu.lef: $(RESULTS_DIR)/leeward_viu_ss.lib
+
 # Reports and the picture of the final layout
 .PHONY: clock-report check-final layout-picture
 

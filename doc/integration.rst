@@ -25,10 +25,12 @@ Hand-off views
      - Verilog of the routed block, with the scan chains, their lengths and
        their polarity
    * - LEF
-     - abstract with the outline, pins, routing obstructions and the M8 and
-       M9 supply shapes
+     - abstract with the outline (150.336 x 186.84 um), the signal pins, the
+       M9 supply straps as the ``VDD`` and ``VSS`` pins, and every used layer
+       blocked over the whole outline
    * - Liberty
-     - timing abstracts at SS (0.63 V, 100 C) and at FF
+     - timing views at SS (0.63 V, 100 C) and at FF, one cell
+       ``leeward_viu`` with the clock tree's delays in its arcs
    * - SDC
      - constraints of mode ``func`` and mode ``shift``
    * - SPEF
@@ -38,8 +40,15 @@ Hand-off views
        the specification's bounds
 
 All of these views come from the routed database. ``make gds`` builds the
-GDS, the routed netlist, the DEF and the SPEF. The LEF and Liberty abstracts
-are not built yet (see Open items).
+GDS, the routed netlist, the DEF and the SPEF, and ``make abstracts`` the LEF
+and the two Liberty views. Each Liberty view is written in a run of its own
+with only its corner's cell views loaded, so that the FF view holds the fast
+clock-to-output delays that hold at the top level needs. The views are
+written from the clock and the derates of mode ``func`` without the port
+drivers and loads, which the top level sets itself, and from the parasitics
+of the flow's own extraction. The run stops if a signal port is missing from
+a view. Paths through the register macros rest on the macro's typical-only
+view, so the views are estimates there.
 
 .. list-table:: Port latency table
    :header-rows: 1
@@ -212,12 +221,19 @@ value.
 Power
 -----
 
-The block's supplies (VDD and VSS) are on M8 and M9 in the LEF. Its static IR
-drop must stay within the specification's limit of 3% per rail, with each
-macro taken at 1.2 mW. The analysis feeds each rail at two points on M9, on
-the vertical centre line of the block at a quarter and three quarters of its
-height. The SoC grid must reach each rail of the block at least at those
-points, or the block's own drop will be larger than analysed.
+The block's supplies (VDD and VSS) run on an M8 and M9 mesh of 2.0 um straps,
+VDD and VSS interleaved, at 6.4 um between straps of one net; the LEF gives
+the M9 straps as the ``VDD`` and ``VSS`` pins. Its static IR drop must stay
+within the specification's limit of 3% per rail, with each macro taken at
+1.2 mW. The analysis feeds the block from an array of 16 um micro-bump pads,
+four columns at 43.2 um by five rows at 41.6 um, centred on the core
+(columns at x = 10.37, 53.57, 96.77 and 139.97 um, rows at y = 10.22, 51.82,
+93.42, 135.02 and 176.62 um from the die's lower left corner), with VDD and
+VSS in a checkerboard and VDD on the lower left pad. Each pad feeds every
+crossing of its net's M8 and M9 straps that lies wholly under it. The SoC's
+bumps, or its grid, must reach each rail at those pads, or the block's own
+drop will be larger than analysed. The analysis takes no current from bumps
+outside the block, so the drop at its edges is pessimistic.
 
 In the SoC the drop of the package and the top-level grid up to the feed
 points adds to the block's own drop. The chip's drop limit is therefore
@@ -229,8 +245,7 @@ Open items
 ----------
 
 The block is routed to GDS, and the SDC of both modes passes the sign-off
-command's constraint checks on the routed design. The LEF and Liberty
-abstracts at SS and FF are not built yet. No whole sign-off run has been made
+command's constraint checks on the routed design. No whole sign-off run has been made
 on the final power grid, so the block is not signed off.
 
 The outline is fixed at RTL freeze. Until then the block size of about 140 x

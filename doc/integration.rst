@@ -244,12 +244,11 @@ after the block's 3%.
 Open items
 ----------
 
-The block is routed to GDS, and the SDC of both modes passes the sign-off
-command's constraint checks on the routed design. No whole sign-off run has been made
-on the final power grid, so the block is not signed off.
+The block is routed to GDS and signed off: the whole sign-off run on commit
+a46f7ff, in both modes at every corner, ends in SIGNOFF PASS. Figures that
+rest on the timing view of the register macro stay estimates, because that
+view is typical only.
 
-The outline is fixed at RTL freeze. Until then the block size of about 140 x
-175 um is an estimate, as are the sizes, budgets and margins derived in
-"Leeward-VIU implementation plan". Figures that rest on the timing view of
-the register macro stay estimates after sign-off, because that view is
-typical only.
+The RTL is frozen, and the outline is fixed at 150.336 x 186.84 um (core
+146.016 x 182.520 um), as "Leeward-VIU implementation plan" derives it in
+section "Core".

@@ -491,7 +491,9 @@ at the two east-column macros, because the last VDD strap on M7 ended west of
 them and their current came along the M6 straps. With M7 at 10.6 um a strap
 of each net lies over the macros at both ends of each row, and the third row
 (run ``build/signoff/ir_try2``, on the grid scripts committed with this
-section) meets the limit on both rails. Power was 146.3 mW.
+section) meets the limit on both rails. Power was 146.3 mW. The whole
+sign-off run on commit a46f7ff (``build/signoff/full2``) measured the same
+drop and power on that layout.
 
 .. list-table:: Static drop
    :header-rows: 1
@@ -630,8 +632,16 @@ The sixteen macros measure 8.36 x 28 um each, 3,745 um2 in all. At 62%
 utilization the core is (11,500 + 3,745) / 0.62, about 24,600 um2. At a
 height of 1.25 times the width, that gives W of about 140.3 um and a height of
 about 175.3 um. Two macro rows (56 um) and the control strip (20 um) leave
-about 50 um of lanes in each band. These figures are estimates until the
-outline is fixed at RTL freeze.
+about 50 um of lanes in each band. These figures were estimates until the
+outline was fixed at RTL freeze.
+
+The RTL is frozen at commit 0ab673c, the last change to ``rtl/``. Its netlist
+with scan flops fixed the core at 146.016 x 182.520 um (1.25 tall to wide,
+61.8% utilization), inside a die of 150.336 x 186.84 um, which puts the
+channels at 146.016 / 4 - 16.72 = 19.784 um. The floorplan derives the core
+from the netlist's area at each build, so a change to the RTL after the
+freeze would change the outline and reopen the floorplan and the top level's
+placement of the block.
 
 Channel width
 ~~~~~~~~~~~~~

@@ -90,8 +90,13 @@ of branches (260 of 260) over the ten runs on commit 7dec640.
 Its mutant check caught 27 of 30 mutants over all modules (one more was proved
 equivalent) and 19 of 20 in control logic on the same commit. One survivor of
 the first draw, a stuck bit in the 16x32 accumulator clamp, led to the limit
-cases of the ``multiply`` run, which now catch it. Four survivors remain, and
-no sequence of inputs makes an output of the block differ for any of them:
+cases of the ``multiply`` run, which now catch it. In the whole sign-off run
+on commit a46f7ff (``build/signoff/full2``) the check drew again and caught
+28 of 30 over all modules (one more proved equivalent) and 20 of 20 in
+control logic; coverage there was again 427 of 427 lines and 260 of 260
+branches. Its two survivors, the first two rows below, had survived before.
+Over both draws four survivors remain, and no sequence of inputs makes an
+output of the block differ for any of them:
 
 .. list-table::
    :header-rows: 1

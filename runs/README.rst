@@ -89,3 +89,13 @@ file named in the last column.
      - 0
      - not recorded
      - ``006_power_grid.rst``
+   * - whole sign-off on the final grid, block views
+     - a46f7ff
+     - sign-off, SIGNOFF PASS
+     - +34.6 (sign-off, SS)
+     - 0
+     - +6.4 (sign-off, FF)
+     - 71 tracks at global route
+     - 0
+     - 13,951
+     - ``007_final_signoff.rst``

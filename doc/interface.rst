@@ -90,7 +90,7 @@ Ports
      - ``ld_ready``
      - out
      - 1
-     - a load can be taken, from a register
+     - a load can be taken, high outside reset, from the reset synchronizer
    * - west
      - ``ld_hart``
      - in
@@ -125,8 +125,8 @@ Ports
      - store data, bits 255:0 from the low half and 511:256 from the high half
 
 All outputs but ``scan_out`` come straight from registers, except that
-``bnd_ready``, ``ld_ready`` and ``st_valid`` are gated by the synchronized
-reset after their registers. ``st_addr`` and ``st_data`` of a half hold their
+``bnd_ready`` and ``st_valid`` are gated by the synchronized reset after their
+registers, and ``ld_ready`` is the synchronized reset itself. ``st_addr`` and ``st_data`` of a half hold their
 last value while that half's ``st_valid`` bit is low. They are zero after reset.
 
 Registers and data layout
@@ -521,13 +521,17 @@ these hold:
   that writes it issued.
 * Its halves are free. In split mode hart 0 uses the low half and hart 1 the
   high half. A full-width instruction uses both, and waits until the other hart
-  has no pass or second read pending. It then issues ahead of a new instruction
-  of the other hart, which stalls. The width bit counts for every instruction,
-  ``NOP`` and ``VACC`` included, and the first cycle of a full-width pair
-  counts as a full-width start. A turn bit, at hart 0 after reset, passes to
-  the other hart whenever a full-width instruction starts. When both harts can
-  start a full-width instruction in one cycle, the hart that holds the turn
-  starts.
+  has no pass or second read pending. The width bit counts for every
+  instruction, ``NOP`` and ``VACC`` included, and the first cycle of a pair
+  counts as a start of the pair's width.
+* Its hart holds the priority when the harts conflict. The harts conflict in a
+  cycle when both could start an instruction by every other rule here and at
+  least one of the two is full-width. Only the hart that holds the priority
+  bit then starts, and the bit passes to the other hart at the end of that
+  cycle. The bit is at hart 0 after reset and changes only in a conflict, so
+  an instruction that loses a conflict wins the next one, and a stream of
+  full-width instructions from one hart lets a waiting instruction of the
+  other hart start every second cycle.
 * Its write port is free. An instruction that writes a vector register of
   parity p does not issue in a cycle that a load has reserved for parity p
   (see Loads).
@@ -542,12 +546,22 @@ which counts as its issue cycle for ``sts_issue``, the write, the store and
 every rule here. Both reads return the registers as of the issue cycle. The
 first cycle is taken when the issue rules hold except the write port; the
 second cycle follows it at once unless a load reservation withholds it.
+Each read takes a load buffer entry or the macro by the loads known in its own
+read cycle, and the first read's value is replaced by a load of ``vs1`` that
+transfers in the first cycle. A register named as both sources is read twice,
+and both operands then hold the same value.
 
 Multiply passes. A multiply of n passes reads its sources once, in its issue
 cycle, and holds them in the operand registers. Pass 0 is the issue cycle.
 Passes 1 to n-1 take the following cycles of the same hart, and a ``VMUL`` pass
 waits where a load has reserved its write parity. A full-width multiply holds
 both halves for all its passes.
+
+A ``VMUL`` issued in cycle T or earlier is older than a load of the same hart
+and register that transfers in T. Its passes issued after T write nothing to
+vd and hold no scoreboard entry, so the register holds the load in every byte.
+Those passes still take their cycles and wait where a load has reserved the
+parity of vd.
 
 An instruction with an illegal span keeps every issue rule of its operation
 (sources, halves, pair, write port), writes nothing, holds no scoreboard entry
@@ -610,8 +624,8 @@ A load transfers in cycle T when ``ld_valid`` and ``ld_ready`` are both high.
        from this cycle on take the load; a load buffer entry captures it at
        the end of the cycle
    * - T+2 to T+8
-     - the entry holds the data and forwards it in stage RD to reads issued
-       in cycles T+1 to T+6
+     - the entry, one of seven used in turn, holds the data and forwards it
+       in stage RD to reads issued in cycles T+1 to T+6
    * - T+6
      - the write register beside each bank of parity ``ld_reg[0]`` is loaded
        from the entry at the end of the cycle
@@ -628,14 +642,17 @@ the loaded value: from the entry while it lives, then from the macros. Stores
 read loads the same way. When two entries hold the same register, the younger
 one is read.
 
-``ld_ready`` is registered. It is high in cycle C when fewer than two loads
-transferred in cycles C-6 to C-1, and it is high in the first cycle after
-reset. The sustained rate is two loads in seven cycles, in bursts of two, and
-a load offered within that rate is taken in its first cycle.
+``ld_ready`` is high in every cycle outside reset, so a load is taken in the
+first cycle of ``ld_valid``, at up to one load in every cycle. It is the
+output of the reset synchronizer. Each of the seven entries lives seven
+cycles, so an entry is always free when a load transfers. A stream of loads
+withholds, in the cycle after each transfer, the lane writes of that load's
+parity.
 
 The load latency of the measured figure counts from the first cycle of
-``ld_valid`` to the issue of the first instruction that reads the loaded value,
-so its best value is 1.
+``ld_valid`` to the issue of the first instruction that reads the loaded value.
+It is 1 when that reader is at the head of its queue and free to issue in T+1,
+whatever loads came before.
 
 Stores
 ------
@@ -699,19 +716,25 @@ Where requests meet
    * - Two loads to one register
      - The later load wins, for the macros and for forwarding.
    * - Load and the destination of a multiply in its passes
-     - Each pass writes six cycles after its own cycle, so each pass's bytes
-       are ordered against the load by that cycle, and the pass that the
-       reservation withholds lands after the load.
+     - A ``VMUL`` issued in T or earlier lands its passes of cycles up to T
+       before the load, and its later passes write nothing, so the load
+       wins in every byte. A ``VMUL`` issued after T+1 lands after the load.
    * - Two harts in one beat
      - Each slot goes to its own queue. Neither waits for the other, except
        for full-width instructions and configuration enables (below).
    * - Configuration enables in one beat
      - Both slots are checked against the enables before the beat. A packet
-       in a beat changes the enables for later beats only.
-   * - Full width against split
+       in a beat changes the enables for later beats only, so an instruction
+       beside a packet that disables its hart is queued and issues. When both
+       slots write the enables, the packet of hart 1 wins.
+   * - Full width against split, or two full-width instructions
      - The full-width instruction waits for the other hart's pending pass or
-       second read, then issues, and the other hart stalls for that cycle
-       (for every pass of a multiply). Two full-width instructions take turns.
+       second read. When both harts could start, the hart that holds the
+       priority bit starts and the other stalls for that cycle (for every pass
+       of a multiply). The bit then passes to the other hart.
+   * - Load and the first read of a pair
+     - Each read takes the entry or the macro by the loads known in its own
+       cycle, and both operands hold the registers as of the issue cycle.
    * - Configuration against queued and in-flight instructions
      - Format, rounding and saturation apply to instructions of that hart
        issued after the packet; instructions in flight keep theirs.
@@ -757,6 +780,12 @@ that follows the second rising edge of ``clk`` with ``rst_n`` high, and
    * - vector registers
      - kept, except that a register whose write was in flight when reset
        arrived, or is written at that first edge, is undefined afterwards
+
+The write address, data and mask registers beside the macros have no reset.
+Only their write enables reset, and their data inputs do not depend on the
+reset. When the asserting reset reaches these registers at different times
+around the first edge, a macro can therefore write only the word whose write
+was in flight, and every other register is kept.
 
 These statements hold in mode ``func``, with ``scan_en`` low. With ``scan_en``
 high every flop shifts scan data, and outputs toggle whatever ``rst_n`` holds.

@@ -238,12 +238,11 @@ module leeward_viu #(
   wire         port_valid;
   wire         port_hart;
   wire [5:0]   port_reg;
-  wire         port_entry;
-  wire [1:0]   entry_live;
-  wire [1:0]   entry_hart;
-  wire [11:0]  entry_reg;
-  wire [511:0] entry0_data;
-  wire [511:0] entry1_data;
+  wire [2:0]   port_entry;
+  wire [6:0]   entry_live;
+  wire [6:0]   entry_hart;
+  wire [41:0]  entry_reg;
+  wire [3583:0] entry_data;
   wire         load_write;
   wire         load_parity;
   wire [5:0]   load_word;
@@ -265,8 +264,7 @@ module leeward_viu #(
     .entry_live   (entry_live),
     .entry_hart   (entry_hart),
     .entry_reg    (entry_reg),
-    .entry0_data  (entry0_data),
-    .entry1_data  (entry1_data),
+    .entry_data   (entry_data),
     .write_valid  (load_write),
     .write_parity (load_parity),
     .write_word   (load_word),
@@ -276,8 +274,8 @@ module leeward_viu #(
   // slot checker
   wire [3:0]  read_request;
   wire [23:0] read_word;
-  wire [9:0]  ra_a_select;
-  wire [7:0]  ra_b_select;
+  wire [19:0] ra_a_select;
+  wire [17:0] ra_b_select;
   wire [1:0]  ra_load_hold;
   wire [1:0]  ra_load_operand;
   wire [1:0]  ra_store;
@@ -513,6 +511,18 @@ module leeward_viu #(
     .load_data    (load_data[511:256])
   );
 
+  // entry data of each half, entry e at [256*e +: 256]
+  wire [1791:0] entry_low;
+  wire [1791:0] entry_high;
+
+  genvar e;
+  generate
+    for (e = 0; e < 7; e = e + 1) begin : g_entry_half
+      assign entry_low[256*e +: 256] = entry_data[512*e +: 256];
+      assign entry_high[256*e +: 256] = entry_data[512*e+256 +: 256];
+    end
+  endgenerate
+
   // operand path per half
   wire [1:0]   store_valid;
   wire [23:0]  store_addr;
@@ -522,16 +532,15 @@ module leeward_viu #(
     .clk           (clk),
     .reset_n       (reset_n),
     .scan_en       (scan_en),
-    .a_select      (ra_a_select[4:0]),
-    .b_select      (ra_b_select[3:0]),
+    .a_select      (ra_a_select[9:0]),
+    .b_select      (ra_b_select[8:0]),
     .load_hold     (ra_load_hold[0]),
     .load_operand  (ra_load_operand[0]),
     .store         (ra_store[0]),
     .store_addr    (ra_store_addr[11:0]),
     .bank0_data    (bank0_data),
     .bank1_data    (bank1_data),
-    .entry0_data   (entry0_data[255:0]),
-    .entry1_data   (entry1_data[255:0]),
+    .entry_data    (entry_low),
     .operand_a     (operand_a[255:0]),
     .operand_b     (operand_b[255:0]),
     .store_valid   (store_valid[0]),
@@ -543,16 +552,15 @@ module leeward_viu #(
     .clk           (clk),
     .reset_n       (reset_n),
     .scan_en       (scan_en),
-    .a_select      (ra_a_select[9:5]),
-    .b_select      (ra_b_select[7:4]),
+    .a_select      (ra_a_select[19:10]),
+    .b_select      (ra_b_select[17:9]),
     .load_hold     (ra_load_hold[1]),
     .load_operand  (ra_load_operand[1]),
     .store         (ra_store[1]),
     .store_addr    (ra_store_addr[23:12]),
     .bank0_data    (bank2_data),
     .bank1_data    (bank3_data),
-    .entry0_data   (entry0_data[511:256]),
-    .entry1_data   (entry1_data[511:256]),
+    .entry_data    (entry_high),
     .operand_a     (operand_a[511:256]),
     .operand_b     (operand_b[511:256]),
     .store_valid   (store_valid[1]),

@@ -61,7 +61,9 @@ module viu_bank (
       write_enable <= next_enable;
   end
 
-  // gate the write data registers
+  // Gate the write data registers. They have no reset and their inputs do
+  // not depend on it, so a reset that reaches the enables and not these
+  // registers at its first edge can only write the word already in flight.
   wire write_clk;
 
   viu_clock_gate u_cg_write (

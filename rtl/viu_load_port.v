@@ -1,57 +1,43 @@
 // Load port and load buffer
 
-module viu_load_port (
-  input  wire         clk,
-  input  wire         reset_n,
-  input  wire         scan_en,
+module viu_load_port #(
+  parameter ENTRIES = 7
+) (
+  input  wire                   clk,
+  input  wire                   reset_n,
+  input  wire                   scan_en,
 
   // west port
-  input  wire         ld_valid,
-  output wire         ld_ready,
-  input  wire         ld_hart,
-  input  wire [5:0]   ld_reg,
-  input  wire [511:0] ld_data,
+  input  wire                   ld_valid,
+  output wire                   ld_ready,
+  input  wire                   ld_hart,
+  input  wire [5:0]             ld_reg,
+  input  wire [511:0]           ld_data,
 
   // port register and entries, seen by the slot checker
-  output reg          port_valid,
-  output reg          port_hart,
-  output reg  [5:0]   port_reg,
-  output reg          port_entry,
-  output wire [1:0]   entry_live,
-  output wire [1:0]   entry_hart,
-  output wire [11:0]  entry_reg,
+  output reg                    port_valid,
+  output reg                    port_hart,
+  output reg  [5:0]             port_reg,
+  output reg  [2:0]             port_entry,
+  output wire [ENTRIES-1:0]     entry_live,
+  output wire [ENTRIES-1:0]     entry_hart,
+  output wire [6*ENTRIES-1:0]   entry_reg,
 
-  // forwarding data in RD
-  output reg  [511:0] entry0_data,
-  output reg  [511:0] entry1_data,
+  // forwarding data in RD, entry e at [512*e +: 512]
+  output wire [512*ENTRIES-1:0] entry_data,
 
   // write slot in T+6
-  output wire         write_valid,
-  output wire         write_parity,
-  output wire [5:0]   write_word,
-  output wire [511:0] write_data
+  output wire                   write_valid,
+  output wire                   write_parity,
+  output wire [5:0]             write_word,
+  output wire [511:0]           write_data
 );
 
-  // ready when fewer than two loads transferred in the last six cycles
-  reg       ready;
-  reg [4:0] recent;
+  // Seven entries that each live seven cycles take a load in every cycle,
+  // so the port is ready whenever the block is out of reset.
+  wire take = ld_valid & reset_n;
 
-  wire take = ld_valid & ready & reset_n;
-
-  wire [2:0] window = {2'b00, take} + {2'b00, recent[0]} + {2'b00, recent[1]}
-                    + {2'b00, recent[2]} + {2'b00, recent[3]} + {2'b00, recent[4]};
-
-  always @(posedge clk) begin
-    if (!reset_n) begin
-      ready <= 1'b1;
-      recent <= 5'd0;
-    end else begin
-      ready <= window < 3'd2;
-      recent <= {recent[3:0], take};
-    end
-  end
-
-  assign ld_ready = ready & reset_n;
+  assign ld_ready = reset_n;
 
   // west port register
   reg [511:0] port_data;
@@ -77,92 +63,98 @@ module viu_load_port (
     port_data <= ld_data;
   end
 
-  // Entries are used in turn. At two loads in seven cycles an entry has
-  // retired before its turn comes again.
+  // Entries are used in turn. The entry whose turn comes took its load seven
+  // loads earlier, at least seven cycles ago, so it retires at the latest at
+  // the edge that captures the new load.
   always @(posedge clk) begin
     if (!reset_n)
-      port_entry <= 1'b0;
+      port_entry <= 3'd0;
     else if (port_valid)
-      port_entry <= ~port_entry;
+      port_entry <= (port_entry == ENTRIES - 1) ? 3'd0 : port_entry + 3'd1;
   end
 
-  wire [1:0] capture = {port_valid & port_entry, port_valid & ~port_entry};
+  wire [ENTRIES-1:0] write_entry;
 
-  // entry age counts from 0 in T+2 to 6 in T+8
-  reg [1:0] valid;
-  reg [2:0] age0;
-  reg [2:0] age1;
-  reg       hart0;
-  reg       hart1;
-  reg [5:0] reg0;
-  reg [5:0] reg1;
+  genvar e;
+  generate
+    for (e = 0; e < ENTRIES; e = e + 1) begin : g_entry
+      localparam [2:0] INDEX = e;
 
-  always @(posedge clk) begin
-    if (!reset_n) begin
-      valid <= 2'b00;
-      age0 <= 3'd0;
-      age1 <= 3'd0;
-    end else begin
-      if (capture[0]) begin
-        valid[0] <= 1'b1;
-        age0 <= 3'd0;
-      end else if (valid[0]) begin
-        valid[0] <= age0 != 3'd6;
-        age0 <= age0 + 3'd1;
+      wire capture = port_valid & (port_entry == INDEX);
+
+      // age counts from 0 in T+2 to 6 in T+8
+      reg       valid;
+      reg       current;
+      reg [2:0] age;
+      reg       hart;
+      reg [5:0] name;
+
+      // A younger load of the same register takes over forwarding, so at
+      // most one live entry matches a source.
+      wire newer = port_valid & ~capture & (port_hart == hart) & (port_reg == name);
+
+      always @(posedge clk) begin
+        if (!reset_n) begin
+          valid <= 1'b0;
+          current <= 1'b0;
+          age <= 3'd0;
+        end else if (capture) begin
+          valid <= 1'b1;
+          current <= 1'b1;
+          age <= 3'd0;
+        end else if (valid) begin
+          valid <= age != 3'd6;
+          current <= current & ~newer;
+          age <= age + 3'd1;
+        end
       end
-      if (capture[1]) begin
-        valid[1] <= 1'b1;
-        age1 <= 3'd0;
-      end else if (valid[1]) begin
-        valid[1] <= age1 != 3'd6;
-        age1 <= age1 + 3'd1;
+
+      // gate the entry data
+      wire       entry_clk;
+      reg [511:0] data;
+
+      viu_clock_gate u_cg_entry (
+        .clk         (clk),
+        .enable      (capture | ~reset_n),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      always @(posedge entry_clk) begin
+        hart <= port_hart;
+        name <= port_reg;
+        data <= port_data;
       end
+
+      // forward to reads issued up to T+6, load the write registers in T+6
+      assign entry_live[e] = valid & current & (age <= 3'd4);
+      assign entry_hart[e] = hart;
+      assign entry_reg[6*e +: 6] = name;
+      assign entry_data[512*e +: 512] = data;
+      assign write_entry[e] = valid & (age == 3'd4);
+    end
+  endgenerate
+
+  // one entry at most reaches the write slot in a cycle
+  reg         select_parity;
+  reg [5:0]   select_word;
+  reg [511:0] select_data;
+  integer k;
+
+  always @(*) begin
+    select_parity = 1'b0;
+    select_word = 6'd0;
+    select_data = 512'd0;
+    for (k = 0; k < ENTRIES; k = k + 1) begin
+      select_parity = select_parity | (write_entry[k] & entry_reg[6*k]);
+      select_word = select_word | ({6{write_entry[k]}} & {entry_hart[k], entry_reg[6*k+1 +: 5]});
+      select_data = select_data | ({512{write_entry[k]}} & entry_data[512*k +: 512]);
     end
   end
 
-  // gate the entry data
-  wire entry0_clk;
-  wire entry1_clk;
-
-  viu_clock_gate u_cg_entry0 (
-    .clk         (clk),
-    .enable      (capture[0] | ~reset_n),
-    .test_enable (scan_en),
-    .gated_clk   (entry0_clk)
-  );
-
-  viu_clock_gate u_cg_entry1 (
-    .clk         (clk),
-    .enable      (capture[1] | ~reset_n),
-    .test_enable (scan_en),
-    .gated_clk   (entry1_clk)
-  );
-
-  always @(posedge entry0_clk) begin
-    hart0 <= port_hart;
-    reg0 <= port_reg;
-    entry0_data <= port_data;
-  end
-
-  always @(posedge entry1_clk) begin
-    hart1 <= port_hart;
-    reg1 <= port_reg;
-    entry1_data <= port_data;
-  end
-
-  // forward to reads issued up to T+6
-  assign entry_live[0] = valid[0] & (age0 <= 3'd4);
-  assign entry_live[1] = valid[1] & (age1 <= 3'd4);
-  assign entry_hart = {hart1, hart0};
-  assign entry_reg = {reg1, reg0};
-
-  // load the write registers in T+6
-  wire write0 = valid[0] & (age0 == 3'd4);
-  wire write1 = valid[1] & (age1 == 3'd4);
-
-  assign write_valid = write0 | write1;
-  assign write_parity = write1 ? reg1[0] : reg0[0];
-  assign write_word = write1 ? {hart1, reg1[5:1]} : {hart0, reg0[5:1]};
-  assign write_data = ({512{write0}} & entry0_data) | ({512{write1}} & entry1_data);
+  assign write_valid = |write_entry;
+  assign write_parity = select_parity;
+  assign write_word = select_word;
+  assign write_data = select_data;
 
 endmodule

@@ -1,13 +1,15 @@
 // Operand path of one half
 
-module viu_operand (
+module viu_operand #(
+  parameter ENTRIES = 7
+) (
   input  wire         clk,
   input  wire         reset_n,
   input  wire         scan_en,
 
   // control from the slot checker in RA
-  input  wire [4:0]   a_select,
-  input  wire [3:0]   b_select,
+  input  wire [ENTRIES+2:0] a_select,
+  input  wire [ENTRIES+1:0] b_select,
   input  wire         load_hold,
   input  wire         load_operand,
   input  wire         store,
@@ -16,8 +18,7 @@ module viu_operand (
   // read data in RD
   input  wire [255:0] bank0_data,
   input  wire [255:0] bank1_data,
-  input  wire [255:0] entry0_data,
-  input  wire [255:0] entry1_data,
+  input  wire [256*ENTRIES-1:0] entry_data,
 
   // operands for E1
   output reg  [255:0] operand_a,
@@ -30,8 +31,8 @@ module viu_operand (
 );
 
   // RD control registers
-  reg [4:0]  rd_a_select;
-  reg [3:0]  rd_b_select;
+  reg [ENTRIES+2:0] rd_a_select;
+  reg [ENTRIES+1:0] rd_b_select;
   reg        rd_load_hold;
   reg        rd_load_operand;
   reg        rd_store;
@@ -39,8 +40,8 @@ module viu_operand (
 
   always @(posedge clk) begin
     if (!reset_n) begin
-      rd_a_select <= 5'd0;
-      rd_b_select <= 4'd0;
+      rd_a_select <= {(ENTRIES+3){1'b0}};
+      rd_b_select <= {(ENTRIES+2){1'b0}};
       rd_load_hold <= 1'b0;
       rd_load_operand <= 1'b0;
       rd_store <= 1'b0;
@@ -58,17 +59,29 @@ module viu_operand (
   // second-read hold register
   reg [255:0] hold;
 
-  // swap parities and forward loads
+  // forward loads, one-hot entry selects
+  reg [255:0] a_entry;
+  reg [255:0] b_entry;
+  integer k;
+
+  always @(*) begin
+    a_entry = 256'd0;
+    b_entry = 256'd0;
+    for (k = 0; k < ENTRIES; k = k + 1) begin
+      a_entry = a_entry | ({256{rd_a_select[k+3]}} & entry_data[256*k +: 256]);
+      b_entry = b_entry | ({256{rd_b_select[k+2]}} & entry_data[256*k +: 256]);
+    end
+  end
+
+  // swap parities
   wire [255:0] a_value = ({256{rd_a_select[0]}} & bank0_data)
                        | ({256{rd_a_select[1]}} & bank1_data)
                        | ({256{rd_a_select[2]}} & hold)
-                       | ({256{rd_a_select[3]}} & entry0_data)
-                       | ({256{rd_a_select[4]}} & entry1_data);
+                       | a_entry;
 
   wire [255:0] b_value = ({256{rd_b_select[0]}} & bank0_data)
                        | ({256{rd_b_select[1]}} & bank1_data)
-                       | ({256{rd_b_select[2]}} & entry0_data)
-                       | ({256{rd_b_select[3]}} & entry1_data);
+                       | b_entry;
 
   // gate the data registers
   wire operand_clk;

@@ -1,7 +1,8 @@
 // Slot checker
 
 module viu_slot_checker #(
-  parameter MUL_LANES = 16
+  parameter MUL_LANES = 16,
+  parameter ENTRIES = 7
 ) (
   input  wire        clk,
   input  wire        reset_n,
@@ -40,18 +41,18 @@ module viu_slot_checker #(
   input  wire        port_valid,
   input  wire        port_hart,
   input  wire [5:0]  port_reg,
-  input  wire        port_entry,
-  input  wire [1:0]  entry_live,
-  input  wire [1:0]  entry_hart,
-  input  wire [11:0] entry_reg,
+  input  wire [2:0]  port_entry,
+  input  wire [ENTRIES-1:0]   entry_live,
+  input  wire [ENTRIES-1:0]   entry_hart,
+  input  wire [6*ENTRIES-1:0] entry_reg,
 
   // bank read requests in S, bank b = 2*half + parity
   output wire [3:0]  read_request,
   output wire [23:0] read_word,
 
   // operand control in RA, per half
-  output wire [9:0]  ra_a_select,
-  output wire [7:0]  ra_b_select,
+  output wire [2*ENTRIES+5:0] ra_a_select,
+  output wire [2*ENTRIES+3:0] ra_b_select,
   output wire [1:0]  ra_load_hold,
   output wire [1:0]  ra_load_operand,
   output wire [1:0]  ra_store,
@@ -131,8 +132,11 @@ module viu_slot_checker #(
   // per-hart event fields
   wire [3:0]  ev_read;
   wire [19:0] ev_read_reg;
-  wire [9:0]  ev_a_select;
-  wire [7:0]  ev_b_select;
+  localparam integer A_BITS = ENTRIES + 3;
+  localparam integer B_BITS = ENTRIES + 2;
+
+  wire [2*A_BITS-1:0] ev_a_select;
+  wire [2*B_BITS-1:0] ev_b_select;
   wire [1:0]  ev_load_operand;
   wire [1:0]  ev_exec;
   wire [7:0]  ev_op;
@@ -148,7 +152,7 @@ module viu_slot_checker #(
   wire [5:0]  ev_pred;
   wire [1:0]  ev_store;
 
-  reg turn;
+  reg priority_hart;
 
   genvar h;
   generate
@@ -202,6 +206,7 @@ module viu_slot_checker #(
       reg [2:0] pass_pred;
       reg [4:0] pass_shift;
       reg       pass_clear;
+      reg       pass_drop;
 
       // status
       reg       issue_strobe;
@@ -245,10 +250,12 @@ module viu_slot_checker #(
       assign full_ready[h] = ready & full;
       assign half_ready[h] = ready & ~full;
 
-      wire other_turn = HART ? ~turn : turn;
+      // A hart that loses a conflict holds the priority at the next one.
+      wire other_priority = HART ? ~priority_hart : priority_hart;
+      wire other_ready = full_ready[OTHER] | half_ready[OTHER];
       wire other_idle = ~pair_wait[OTHER] & ~passing[OTHER];
       wire other_holds = (pair_wait[OTHER] & head_full[OTHER]) | (passing[OTHER] & passing_full[OTHER]);
-      assign full_go[h] = full_ready[h] & other_idle & ~(full_ready[OTHER] & other_turn);
+      assign full_go[h] = full_ready[h] & other_idle & ~(other_ready & other_priority);
       assign half_go[h] = half_ready[h] & ~other_holds & ~full_go[OTHER];
 
       wire start = full_go[h] | half_go[h];
@@ -262,35 +269,39 @@ module viu_slot_checker #(
       assign ev_illegal[h] = ev_issue[h] & ~span_legal;
       assign pop[h] = ev_issue[h] | ev_config[h];
 
-      // match loads live at RD, youngest first
-      wire       recent = ~port_entry;
+      // Match loads live at RD. The load in the port register is the
+      // youngest, and an entry stops matching once a younger load of its
+      // register arrives, so at most one entry matches.
       wire [6:0] source1 = {HART, vs1};
       wire [6:0] source2 = {HART, vs2};
       wire [6:0] port_name = {port_hart, port_reg};
-      wire [6:0] entry0_name = {entry_hart[0], entry_reg[5:0]};
-      wire [6:0] entry1_name = {entry_hart[1], entry_reg[11:6]};
+      wire [ENTRIES-1:0] port_slot;
+      wire [ENTRIES-1:0] entry_hit1;
+      wire [ENTRIES-1:0] entry_hit2;
+
+      genvar n;
+      for (n = 0; n < ENTRIES; n = n + 1) begin : g_match
+        wire [6:0] entry_name = {entry_hart[n], entry_reg[6*n +: 6]};
+        assign port_slot[n] = port_entry == n;
+        assign entry_hit1[n] = entry_live[n] & (entry_name == source1);
+        assign entry_hit2[n] = entry_live[n] & (entry_name == source2);
+      end
 
       wire port_hit1 = port_valid & (port_name == source1);
-      wire entry0_hit1 = entry_live[0] & (entry0_name == source1);
-      wire entry1_hit1 = entry_live[1] & (entry1_name == source1);
-      wire recent_hit1 = recent ? entry1_hit1 : entry0_hit1;
-      wire forward1 = port_hit1 | entry0_hit1 | entry1_hit1;
-      wire forward1_entry = (port_hit1 | ~recent_hit1) ? port_entry : recent;
-
       wire port_hit2 = port_valid & (port_name == source2);
-      wire entry0_hit2 = entry_live[0] & (entry0_name == source2);
-      wire entry1_hit2 = entry_live[1] & (entry1_name == source2);
-      wire recent_hit2 = recent ? entry1_hit2 : entry0_hit2;
-      wire forward2 = port_hit2 | entry0_hit2 | entry1_hit2;
-      wire forward2_entry = (port_hit2 | ~recent_hit2) ? port_entry : recent;
+      wire forward1 = port_hit1 | (|entry_hit1);
+      wire forward2 = port_hit2 | (|entry_hit2);
+      wire [ENTRIES-1:0] forward1_entry = port_hit1 ? port_slot : entry_hit1;
+      wire [ENTRIES-1:0] forward2_entry = port_hit2 ? port_slot : entry_hit2;
 
-      // operand selects, one-hot {entry1, entry0, hold, bank1, bank0}
-      wire [4:0] a_pick = forward1 ? {forward1_entry, ~forward1_entry, 3'b000} :
-                          second_read ? 5'b00100 : {3'b000, vs1[0], ~vs1[0]};
-      wire [3:0] b_pick = forward2 ? {forward2_entry, ~forward2_entry, 2'b00} :
-                          {2'b00, vs2[0], ~vs2[0]};
-      assign ev_a_select[5*h +: 5] = a_pick & {5{(ev_first[h] | ev_issue[h]) & reads_a}};
-      assign ev_b_select[4*h +: 4] = b_pick & {4{ev_issue[h] & reads_b}};
+      // operand selects, one-hot {entries, hold, bank1, bank0} and {entries, bank1, bank0}
+      wire [A_BITS-1:0] a_pick = forward1 ? {forward1_entry, 3'b000} :
+                                 second_read ? {{ENTRIES{1'b0}}, 3'b100} :
+                                 {{ENTRIES{1'b0}}, 1'b0, vs1[0], ~vs1[0]};
+      wire [B_BITS-1:0] b_pick = forward2 ? {forward2_entry, 2'b00} :
+                                 {{ENTRIES{1'b0}}, vs2[0], ~vs2[0]};
+      assign ev_a_select[A_BITS*h +: A_BITS] = a_pick & {A_BITS{(ev_first[h] | ev_issue[h]) & reads_a}};
+      assign ev_b_select[B_BITS*h +: B_BITS] = b_pick & {B_BITS{ev_issue[h] & reads_b}};
       assign ev_load_operand[h] = ev_issue[h] & (reads_a | reads_b) & ~store;
 
       // Reads that take a load buffer entry leave the macro idle, so no
@@ -311,7 +322,7 @@ module viu_slot_checker #(
       assign ev_shift[5*h +: 5] = pass_fields ? pass_shift : shift;
       assign ev_pass_index[3*h +: 3] = pass_fields ? pass_index : 3'd0;
       assign ev_clear[h] = pass_fields ? pass_clear : clear;
-      assign ev_write[h] = (ev_issue[h] & writes_vec & span_legal) | (ev_pass[h] & pass_vmul);
+      assign ev_write[h] = (ev_issue[h] & writes_vec & span_legal) | (ev_pass[h] & pass_vmul & ~pass_drop);
       assign ev_compare[h] = ev_issue[h] & writes_pred & span_legal;
       assign ev_vd[6*h +: 6] = pass_fields ? pass_vd : vd;
       assign ev_pred[3*h +: 3] = pass_fields ? pass_pred : pred;
@@ -355,6 +366,11 @@ module viu_slot_checker #(
           second_read <= 1'b0;
       end
 
+      // A load of vd seen in T+1 is younger than the multiply, and the
+      // reservation withholds the pass of that cycle. The later passes
+      // would land after the load, so they write nothing.
+      wire load_over_pass = pass_on & pass_vmul & port_valid & (port_hart == HART) & (port_reg == pass_vd);
+
       // step the multiply passes
       always @(posedge clk) begin
         if (!reset_n) begin
@@ -369,6 +385,7 @@ module viu_slot_checker #(
           pass_pred <= 3'd0;
           pass_shift <= 5'd0;
           pass_clear <= 1'b0;
+          pass_drop <= 1'b0;
         end else if (ev_issue[h] & (vmul | vmac) & (last_pass != 3'd0)) begin
           pass_on <= 1'b1;
           pass_fields <= 1'b1;
@@ -381,10 +398,13 @@ module viu_slot_checker #(
           pass_pred <= pred;
           pass_shift <= shift;
           pass_clear <= clear;
+          pass_drop <= 1'b0;
         end else if (ev_pass[h]) begin
           pass_on <= pass_index != pass_last;
           pass_fields <= pass_index != pass_last;
           pass_index <= pass_index + 3'd1;
+        end else if (load_over_pass) begin
+          pass_drop <= 1'b1;
         end
       end
 
@@ -411,14 +431,14 @@ module viu_slot_checker #(
     end
   endgenerate
 
-  // take turns between full-width instructions
+  // pass the priority on after each conflict
+  wire conflict = (full_ready[0] | half_ready[0]) & (full_ready[1] | half_ready[1]) & (full_ready[0] | full_ready[1]);
+
   always @(posedge clk) begin
     if (!reset_n)
-      turn <= 1'b0;
-    else if (full_go[0])
-      turn <= 1'b1;
-    else if (full_go[1])
-      turn <= 1'b0;
+      priority_hart <= 1'b0;
+    else if (conflict)
+      priority_hart <= ~priority_hart;
   end
 
   // sticky error
@@ -454,8 +474,8 @@ module viu_slot_checker #(
       assign read_word[12*hh+6 +: 6] = other ? {other_hart, ev_read_reg[10*OTHER+5 +: 5]} : {HALF, ev_read_reg[10*hh+5 +: 5]};
 
       // operand control for RA
-      wire [4:0]  a_next = ev_a_select[5*hh +: 5] | ({5{wide}} & ev_a_select[5*OTHER +: 5]);
-      wire [3:0]  b_next = ev_b_select[4*hh +: 4] | ({4{wide}} & ev_b_select[4*OTHER +: 4]);
+      wire [A_BITS-1:0] a_next = ev_a_select[A_BITS*hh +: A_BITS] | ({A_BITS{wide}} & ev_a_select[A_BITS*OTHER +: A_BITS]);
+      wire [B_BITS-1:0] b_next = ev_b_select[B_BITS*hh +: B_BITS] | ({B_BITS{wide}} & ev_b_select[B_BITS*OTHER +: B_BITS]);
       wire        hold_next = ev_first[hh] | (wide & ev_first[OTHER]);
       wire        operand_next = ev_load_operand[hh] | (wide & ev_load_operand[OTHER]);
       wire        store_next = ev_store[hh] | (wide & ev_store[OTHER]);
@@ -482,8 +502,8 @@ module viu_slot_checker #(
                                        other ? ev_pred[3*OTHER +: 3] : ev_pred[3*hh +: 3]};
 
       // pipeline registers
-      reg [4:0]  ra_a;
-      reg [3:0]  ra_b;
+      reg [A_BITS-1:0] ra_a;
+      reg [B_BITS-1:0] ra_b;
       reg        ra_hold;
       reg        ra_operand;
       reg        ra_store_valid;
@@ -499,8 +519,8 @@ module viu_slot_checker #(
 
       always @(posedge clk) begin
         if (!reset_n) begin
-          ra_a <= 5'd0;
-          ra_b <= 4'd0;
+          ra_a <= {A_BITS{1'b0}};
+          ra_b <= {B_BITS{1'b0}};
           ra_hold <= 1'b0;
           ra_operand <= 1'b0;
           ra_store_valid <= 1'b0;
@@ -531,8 +551,8 @@ module viu_slot_checker #(
         end
       end
 
-      assign ra_a_select[5*hh +: 5] = ra_a;
-      assign ra_b_select[4*hh +: 4] = ra_b;
+      assign ra_a_select[A_BITS*hh +: A_BITS] = ra_a;
+      assign ra_b_select[B_BITS*hh +: B_BITS] = ra_b;
       assign ra_load_hold[hh] = ra_hold;
       assign ra_load_operand[hh] = ra_operand;
       assign ra_store[hh] = ra_store_valid;

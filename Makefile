@@ -175,6 +175,27 @@ unit-tests:
 reset-x:
 	tests/xcheck/run_reset_x.sh
 
+# Reset cone of the macro write registers, and the same check on a copy of
+# the RTL whose write address registers take the reset, which has to fail
+WRITE_RESET_FAULT := build/write_reset_fault
+
+.PHONY: check-write-reset check-write-reset-fault
+
+check-write-reset: $(RESULTS_DIR)/1_synth.v
+	PNR="$(PNR)" scripts/check_write_reset.sh $<
+
+check-write-reset-fault: $(RESULTS_DIR)/0_setup.done
+	rm -rf $(WRITE_RESET_FAULT)
+	mkdir -p $(WRITE_RESET_FAULT)
+	cp -r rtl $(WRITE_RESET_FAULT)/rtl
+	patch -s -d $(WRITE_RESET_FAULT) -p1 < tests/cases/write_address_reset.patch
+	$(MAKE) -s synth RTL_DIR=$(WRITE_RESET_FAULT)/rtl BUILD_DIR=$(WRITE_RESET_FAULT)/flow
+	@if PNR="$(PNR)" scripts/check_write_reset.sh $(WRITE_RESET_FAULT)/flow/results/1_synth.v; then \
+		echo "check_write_reset: the planted fault was not caught"; exit 1; \
+	else \
+		echo "check_write_reset: planted fault caught"; \
+	fi
+
 # Netlists of the layout databases and the scan shift check
 NETLIST_DIR := build/scan_shift
 NETLIST ?= $(NETLIST_DIR)/4_3_place.v

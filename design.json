@@ -46,13 +46,13 @@
       "+test=workload",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=loads",
-      "+test=multiply",
-      "+test=config",
+      "+test=loads,bursts",
+      "+test=multiply,overtake,pairs",
+      "+test=config,enables",
       "+test=reset",
       "+test=spans",
       "+test=stores",
-      "+test=fullwidth"
+      "+test=fullwidth,priority"
     ]
   },
   "spec": "doc/interface.rst",

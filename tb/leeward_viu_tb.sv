@@ -91,6 +91,7 @@ module leeward_viu_tb;
     int           first_offer;
     int           transfer;
     bit           claimed;
+    int           read_cycle;
   } load_t;
 
   typedef struct {
@@ -99,6 +100,20 @@ module leeward_viu_tb;
     int          vs2;
     logic [18:0] imm;
   } limit_op_t;
+
+  // what each hart could do in one cycle, as the issue rules see it
+  typedef struct {
+    bit valid;
+    int cycle;
+    bit unknown;
+    bit ready [2];
+    bit full [2];
+    bit started [2];
+    bit pair_head [2];
+    bit busy [2];
+    bit busy_full [2];
+    int op [2];
+  } arbitration_t;
 
   // stimulus queues and generators
   class viu_stimulus;
@@ -197,6 +212,7 @@ module leeward_viu_tb;
       entry.first_offer = NO_CYCLE;
       entry.transfer = NO_CYCLE;
       entry.claimed = 0;
+      entry.read_cycle = NO_CYCLE;
       loads.push_back(entry);
       load_queue.push_back(loads.size() - 1);
       if (probe)
@@ -272,9 +288,20 @@ module leeward_viu_tb;
   int       occupied_cycle [2][64];
   bit       occupied_full [2][64];
 
+  // issue priority between the harts
+  arbitration_t arbitration;
+  bit           priority_known;
+  int           priority_hart;
+  int           conflicts;
+  int           conflicts_since_reset;
+  int           unjudged;
+  bit           issued [2];
+  bit           issued_pair [2];
+  bit           issued_full [2];
+  int           issued_op [2];
+
   // predictions for the next cycle
   bit       expect_bnd_ready;
-  bit       expect_ld_ready;
   logic [1:0] expect_busy;
   logic [1:0] expect_hart_en;
 
@@ -378,6 +405,10 @@ module leeward_viu_tb;
     end
     error_flag = 0;
     load_times.delete();
+    arbitration.valid = 0;
+    priority_known = 1;
+    priority_hart = 0;
+    conflicts_since_reset = 0;
   endfunction
 
   // instruction of hart h seen on sts_issue, issued in the previous cycle
@@ -409,6 +440,10 @@ module leeward_viu_tb;
     entry = hart_queue[hart].pop_front();
     ins = entry.ins;
     legal = span_legal(ins.op, ins.imm[2:0], model.format[hart], ins.full);
+    issued[hart] = 1;
+    issued_pair[hart] = is_pair(ins);
+    issued_full[hart] = ins.full;
+    issued_op[hart] = ins.op;
 
     // queue and order rules
     earliest = is_pair(ins) ? entry.avail + 1 : entry.avail;
@@ -459,6 +494,7 @@ module leeward_viu_tb;
           ((reads_vs1(ins.op) && ins.vs1 == stim.loads[k].index) ||
            (reads_vs2(ins.op) && ins.vs2 == stim.loads[k].index))) begin
         stim.loads[k].claimed = 1;
+        stim.loads[k].read_cycle = at;
         if (at - stim.loads[k].first_offer > 1)
           $display("bench: load of hart %0d v%0d offered in cycle %0d, taken in %0d, first read in %0d", hart,
                    ins.vs1, stim.loads[k].first_offer, stim.loads[k].transfer, at);
@@ -505,6 +541,127 @@ module leeward_viu_tb;
         segment_macs[entry.segment] += (ins.full ? 64 : 32) / element_bytes(model.format[hart]);
       segment_count[entry.segment]++;
     end
+  endfunction
+
+  // State of hart h in cycle C, called once the issues of C are known. A hart that started an
+  // instruction, that is in a pass or a second read, or whose head could start by every rule but the
+  // priority is told apart here.
+  function automatic void hart_state(ref arbitration_t record, input int hart, input int at);
+    entry_t entry;
+    instr_t ins;
+    bit     writes;
+
+    record.op[hart] = -1;
+    if (issued[hart]) begin
+      record.op[hart] = issued_op[hart];
+      record.full[hart] = issued_full[hart];
+      if (issued_pair[hart]) begin
+        record.busy[hart] = 1;
+        record.busy_full[hart] = issued_full[hart];
+      end else begin
+        record.ready[hart] = 1;
+        record.started[hart] = 1;
+      end
+      return;
+    end
+
+    // passes
+    if (model.pass_pending(hart) || model.last_pass_cycle(hart) >= at) begin
+      record.busy[hart] = 1;
+      record.busy_full[hart] = model.multiply[hart].full;
+      return;
+    end
+
+    // queue head
+    if (hart_queue[hart].size() == 0)
+      return;
+    entry = hart_queue[hart][0];
+    if (entry.is_config || entry.avail > at || last_entry_issue[hart] >= at)
+      return;
+    ins = entry.ins;
+    record.op[hart] = ins.op;
+    record.full[hart] = ins.full;
+    writes = writes_vd(ins.op);
+
+    // sources, predicate and write port
+    if (reads_vs1(ins.op) && at < writer_last[hart][ins.vs1] + 6)
+      return;
+    if (reads_vs2(ins.op) && at < writer_last[hart][ins.vs2] + 6)
+      return;
+    if (writes && at < compare_last[hart][ins.pred] + 2)
+      return;
+    if (is_pair(ins)) begin
+      // A reservation in the first or second read cycle hides when the first read was taken.
+      if (writes && (model.reserved(at, ins.vd[0]) || model.reserved(at + 1, ins.vd[0]))) begin
+        record.unknown = 1;
+        return;
+      end
+      record.pair_head[hart] = 1;
+    end else if (writes && model.reserved(at, ins.vd[0])) begin
+      return;
+    end
+    record.ready[hart] = 1;
+  endfunction
+
+  // judge one cycle against the priority rule
+  function automatic void judge_arbitration(arbitration_t record);
+    bit can_start [2];
+
+    if (record.unknown) begin
+      unjudged++;
+      priority_known = 0;
+      return;
+    end
+
+    // conflict: the holder starts and the priority passes
+    if (record.ready[0] && record.ready[1] && (record.full[0] || record.full[1])) begin
+      int winner;
+      conflicts++;
+      conflicts_since_reset++;
+      if (record.started[0] == record.started[1]) begin
+        fail($sformatf("%s started in the conflict of cycle %0d (ops %0d and %0d, full %b%b)",
+                       record.started[0] ? "both harts" : "neither hart", record.cycle, record.op[0], record.op[1],
+                       record.full[1], record.full[0]));
+        priority_known = 0;
+        return;
+      end
+      winner = record.started[0] ? 0 : 1;
+      if (priority_known && winner != priority_hart) begin
+        if (conflicts_since_reset == 1)
+          fail($sformatf("hart 1 won the first conflict after reset, in cycle %0d", record.cycle));
+        else
+          fail($sformatf("hart %0d lost a second conflict in a row, in cycle %0d (ops %0d and %0d, full %b%b)",
+                         priority_hart, record.cycle, record.op[0], record.op[1], record.full[1], record.full[0]));
+      end
+      priority_hart = 1 - winner;
+      priority_known = 1;
+      return;
+    end
+
+    // otherwise every hart that could start did
+    for (int h = 0; h < 2; h++) begin
+      can_start[h] = record.ready[h] && (!record.busy[1-h] || (!record.full[h] && !record.busy_full[1-h]));
+      if (can_start[h] && !record.started[h])
+        fail($sformatf("hart %0d op %0d could start in cycle %0d without a conflict and did not", h, record.op[h],
+                       record.cycle));
+    end
+  endfunction
+
+  // settle the previous cycle once its pairs are known, then record this one
+  function automatic void arbitrate();
+    arbitration_t record;
+    if (arbitration.valid) begin
+      for (int h = 0; h < 2; h++)
+        if (arbitration.pair_head[h])
+          arbitration.started[h] = issued[h] && issued_pair[h];
+      judge_arbitration(arbitration);
+    end
+    record = '{default: 0};
+    record.valid = 1;
+    record.cycle = cycle - 1;
+    for (int h = 0; h < 2; h++)
+      hart_state(record, h, cycle - 1);
+    arbitration = record;
   endfunction
 
   // the beat in the link register enters the queues at the end of this cycle
@@ -745,9 +902,8 @@ module leeward_viu_tb;
       if (sample_bnd_ready !== (reset_n_now && (registers_reset ? 1'b1 : expect_bnd_ready)))
         fail($sformatf("bnd_ready %b, expected %b", sample_bnd_ready,
                        reset_n_now && (registers_reset ? 1'b1 : expect_bnd_ready)));
-      if (sample_ld_ready !== (reset_n_now && (registers_reset ? 1'b1 : expect_ld_ready)))
-        fail($sformatf("ld_ready %b, expected %b", sample_ld_ready,
-                       reset_n_now && (registers_reset ? 1'b1 : expect_ld_ready)));
+      if (sample_ld_ready !== reset_n_now)
+        fail($sformatf("ld_ready %b, expected %b", sample_ld_ready, reset_n_now));
       checks += 2;
 
       // status registers
@@ -761,9 +917,14 @@ module leeward_viu_tb;
 
       // instructions issued in the previous cycle
       if (!registers_reset) begin
+        for (int h = 0; h < 2; h++) begin
+          issued[h] = 0;
+          issued_pair[h] = 0;
+        end
         for (int h = 0; h < 2; h++)
           if (sample_issue[h] === 1'b1)
             take_issue(h);
+        arbitrate();
       end
 
       // sticky error, after the issues that set it
@@ -783,7 +944,6 @@ module leeward_viu_tb;
       expect_busy = 2'b00;
       expect_hart_en = 2'b11;
       expect_bnd_ready = 1;
-      expect_ld_ready = 1;
       reset_n_previous = reset_n_now;
       reset_fall = 0;
       return;
@@ -799,7 +959,7 @@ module leeward_viu_tb;
       if (model.multiply[h].last_cycle == cycle) begin
         occupy(h, cycle, model.multiply[h].full);
         last_issue[h] = cycle;
-        if (model.multiply[h].writes)
+        if (model.multiply[h].wrote)
           writer_last[h][model.multiply[h].vd] = cycle;
       end
     end
@@ -828,10 +988,9 @@ module leeward_viu_tb;
 
     drive(1);
 
-    // load rate
-    while (load_times.size() > 0 && load_times[0] < cycle - 5)
+    // loads still to land
+    while (load_times.size() > 0 && load_times[0] < cycle - 7)
       void'(load_times.pop_front());
-    expect_ld_ready = (load_times.size() < 2);
 
     model.retire(cycle);
     reset_n_previous = reset_n_now;
@@ -914,12 +1073,24 @@ module leeward_viu_tb;
     tick(2);
   endtask
 
-  // load every register of both harts with random data
-  task automatic fill_registers();
+  // drain, and reset where an unknown cycle left the priority unknown
+  task automatic known_priority();
+    settle();
+    if (!priority_known) begin
+      $display("bench: cycle %0d, reset to know the priority", cycle);
+      apply_reset(1);
+    end
+  endtask
+
+  // Load every register of both harts with random data, one load every spacing cycles. The directed
+  // runs space them six cycles apart, so the loads of their own case are the only ones close together.
+  task automatic fill_registers(int spacing = 1);
+    int start;
     $display("bench: cycle %0d, loading all registers", cycle);
+    start = cycle + 1;
     for (int r = 0; r < 64; r++)
       for (int h = 0; h < 2; h++)
-        void'(stim.load(h, r, stim.random512()));
+        void'(stim.load(h, r, stim.random512(), start + spacing * (2 * r + h)));
     settle();
   endtask
 
@@ -1058,7 +1229,7 @@ module leeward_viu_tb;
       end
       stim.send(slot[0], slot[1]);
 
-      // loads at random, some refused while the port is busy
+      // loads at random, some in consecutive cycles
       if (stim.pick(100) < 10)
         void'(stim.load(stim.pick(2), stim.pick(64), stim.random512(), cycle + stim.pick(20)));
 
@@ -1100,7 +1271,7 @@ module leeward_viu_tb;
         if (variant == 3)
           stim.send(stim.slot_ins(OP_VADD, 1, 1 - index % 2 + 2 * stim.pick(8), index, index, 0, 0), EMPTY);
         else
-          stim.send(stim.store(variant == 2, index, k), stim.store(0, index, 16 + k), 0, 2, variant == 2 ? -1 : 2);
+          stim.send(stim.store(variant == 2, index, k), variant == 2 ? EMPTY : stim.store(0, index, 16 + k), 0, 2, 2);
         if (k == 1)
           stim.attach_load(variant == 1 ? 1 : 0, index, stim.random512(), 1, 1);
         if (k == 2 && variant == 0)
@@ -1609,21 +1780,26 @@ module leeward_viu_tb;
       stim.send(k % 2 ? stim.store(1, stim.pick(64), stim.pick(4096)) : EMPTY, stim.store(k % 3 == 0, stim.pick(64), stim.pick(4096)));
     settle();
 
-    // a store right behind the write it reads
+    // a store right behind the write it reads; at full width the priority orders the two writes
     for (int k = 0; k < 8; k++) begin
+      int late;
+      known_priority();
+      late = (k % 2 == 1) ? 1 - priority_hart : -1;
       stim.send(stim.random_alu(0, k % 2, 20 + k, 2 * k, 2 * k + 1, 0), stim.random_alu(0, 0, 20 + k, 2 * k, 2 * k + 1, 0));
-      stim.send(stim.store(k % 2, 20 + k, 12'h200 + k), stim.store(0, 20 + k, 12'h300 + k), 0, 7, k % 2 ? 8 : 7);
-      settle();
+      stim.send(stim.store(k % 2, 20 + k, 12'h200 + k), stim.store(0, 20 + k, 12'h300 + k), 0, late == 0 ? 8 : 7,
+                late == 1 ? 8 : 7);
     end
     settle();
 
     // a store in the transfer cycle of a load and after it
     for (int offset = -1; offset <= 2; offset++) begin
-      settle();
+      int first;
+      known_priority();
+      first = (priority_hart == 0) ? 2 : 3;
       base = cycle + 10;
-      stim.send(stim.store(1, 44, 12'h440 + offset), stim.store(0, 45, 12'h450 + offset), base, 2, 3);
-      void'(stim.load(0, 44, stim.random512(), base + 2 - offset));
-      void'(stim.load(1, 45, stim.random512(), base + 3 - offset));
+      stim.send(stim.store(1, 44, 12'h440 + offset), stim.store(0, 45, 12'h450 + offset), base, first, 5 - first);
+      void'(stim.load(0, 44, stim.random512(), base + first - offset));
+      void'(stim.load(1, 45, stim.random512(), base + 5 - first - offset));
     end
 
     // idle inputs with stores on the east port
@@ -1636,15 +1812,15 @@ module leeward_viu_tb;
     probe(1, 8);
   endtask
 
-  // full-width priority and turns
+  // full-width priority
   task automatic test_fullwidth();
     int base;
     apply_reset(1);
     fill_registers();
     apply_reset(1);
 
-    // turns from hart 0 after reset
-    $display("bench: cycle %0d, full-width turns", cycle);
+    // priority at hart 0 after reset
+    $display("bench: cycle %0d, full-width priority", cycle);
     base = cycle + 4;
     stim.send(stim.slot_ins(OP_VADD, 1, 40, 0, 1, 0, 0), stim.slot_ins(OP_VADD, 1, 40, 0, 1, 0, 0), base, 2, 3);
     stim.send(stim.slot_ins(OP_VADD, 1, 41, 40, 3, 0, 0), stim.slot_ins(OP_VADD, 1, 41, 40, 3, 0, 0), base + 1, 7, 8);
@@ -1652,11 +1828,11 @@ module leeward_viu_tb;
     stim.send(stim.slot_ins(OP_VXOR, 1, 43, 6, 7, 0, 0), stim.slot_ins(OP_VXOR, 1, 43, 6, 7, 0, 0), base + 3, 9, 10);
     settle();
 
-    // full width ahead of a new half-width instruction of the other hart
+    // full width against a half-width instruction of the other hart, hart 1 holding the priority
     $display("bench: cycle %0d, full width against split", cycle);
-    stim.send(stim.slot_ins(OP_VADD, 1, 44, 0, 1, 0, 0), stim.slot_ins(OP_VADD, 0, 44, 0, 1, 0, 0), 0, 2, 3);
+    stim.send(stim.slot_ins(OP_VADD, 1, 44, 0, 1, 0, 0), stim.slot_ins(OP_VADD, 0, 44, 0, 1, 0, 0), 0, 3, 2);
     settle();
-    stim.send(stim.slot_ins(OP_VADD, 0, 45, 0, 1, 0, 0), stim.slot_ins(OP_VADD, 1, 45, 0, 1, 0, 0), 0, 3, 2);
+    stim.send(stim.slot_ins(OP_VADD, 0, 45, 0, 1, 0, 0), stim.slot_ins(OP_VADD, 1, 45, 0, 1, 0, 0), 0, 2, 3);
     settle();
 
     // full width waits for the passes of the other hart
@@ -1666,11 +1842,19 @@ module leeward_viu_tb;
     settle();
 
     // a full-width multiply holds both halves for every pass
-    stim.send(stim.slot_ins(OP_VMUL, 1, 48, 2, 3, 0, 0), stim.slot_ins(OP_VADD, 0, 49, 4, 5, 0, 0), 0, 2, 4);
+    stim.send(stim.slot_ins(OP_VMUL, 1, 48, 2, 3, 0, 0), EMPTY, 0, 2, -1);
+    stim.send(EMPTY, stim.slot_ins(OP_VADD, 0, 49, 4, 5, 0, 0), 0, -1, 3);
     settle();
 
     // a full-width pair holds both halves in both read cycles
-    stim.send(stim.slot_ins(OP_VADD, 1, 50, 2, 4, 0, 0), stim.slot_ins(OP_VADD, 0, 51, 4, 5, 0, 0), 0, 3, 4);
+    stim.send(stim.slot_ins(OP_VADD, 1, 50, 2, 4, 0, 0), EMPTY, 0, 3, -1);
+    stim.send(EMPTY, stim.slot_ins(OP_VADD, 0, 51, 4, 5, 0, 0), 0, -1, 3);
+    settle();
+
+    // the first read of a pair starts its width in a conflict, hart 1 holding the priority
+    stim.send(stim.slot_ins(OP_VADD, 0, 53, 2, 4, 0, 0), stim.slot_ins(OP_VADD, 1, 53, 4, 5, 0, 0), 0, 4, 2);
+    settle();
+    stim.send(stim.slot_ins(OP_VADD, 1, 54, 4, 5, 0, 0), stim.slot_ins(OP_VSUB, 0, 54, 2, 4, 0, 0), 0, 2, 4);
     settle();
 
     // sustained mixed widths
@@ -1681,9 +1865,447 @@ module leeward_viu_tb;
     dump_registers();
   endtask
 
+  // One multiply of hart 0 to v5, with a load transferring offset cycles after the intended pass 0. The
+  // load goes to v5 itself (target 0), to v7 of the same parity (target 1) or to v5 of hart 1
+  // (target 2). A load in the cycle before pass 0 reserves it, so the multiply issues a cycle later.
+  task automatic overtake_case(int format, bit full, int offset, int target);
+    int           base;
+    int           issue;
+    int           load_hart;
+    int           load_index;
+    logic [511:0] data;
+    logic [511:0] value;
+    logic [63:0]  known;
+    logic [63:0]  width;
+    logic [63:0]  product_bytes;
+
+    settle();
+    base = cycle + 10;
+    issue = (offset == -1) ? 3 : 2;
+    load_hart = (target == 2) ? 1 : 0;
+    load_index = (target == 1) ? 7 : 5;
+    data = stim.random512();
+    stim.send(stim.slot_ins(OP_VMUL, full, 5, 2, 3, 0, stim.alu_imm(0, 0, 0, stim.pick(32))), EMPTY, base, issue, -1);
+    stim.send(stim.store(0, 5, 12'h5c0 + 16 * format + offset + 2), EMPTY, base + 1);
+    void'(stim.load(load_hart, load_index, data, base + 2 + offset));
+    settle();
+
+    // the model's own register against the ordering rule
+    width = width_bytes(0, full);
+    model.read_register(0, 5, cycle, value, known);
+    product_bytes = (offset < 0 || target != 0) ? width : '0;
+    for (int b = 0; b < 64; b++) begin
+      logic [7:0] expected;
+      if (product_bytes[b])
+        expected = model.multiply[0].result[8*b +: 8];
+      else if (target == 0)
+        expected = data[8*b +: 8];
+      else
+        continue;
+      if (value[8*b +: 8] !== expected) begin
+        fail($sformatf("model v5 byte %0d %h, expected %h (format %0d, full %0d, load of hart %0d v%0d at offset %0d)",
+                       b, value[8*b +: 8], expected, format, full, load_hart, load_index, offset));
+        break;
+      end
+    end
+    checks++;
+
+    // every byte through the east port
+    stim.send(stim.store(1, 5, 12'h580 + offset + 2), EMPTY);
+    if (target == 1)
+      stim.send(stim.store(1, 7, 12'h590 + offset + 2), EMPTY);
+    if (target == 2)
+      stim.send(EMPTY, stim.store(1, 5, 12'h5a0 + offset + 2));
+    settle();
+  endtask
+
+  // multiplies against loads of their destination
+  task automatic test_overtake();
+    fill_registers(6);
+    for (int format = FMT_32X16; format <= FMT_64X8; format++) begin
+      format_all(format, 0, 0);
+      $display("bench: cycle %0d, multiplies against loads of v5 and v7, format %0d", cycle, format);
+      for (int full = 0; full < 2; full++)
+        for (int offset = -2; offset <= 3; offset++)
+          for (int target = 0; target < 3; target++)
+            overtake_case(format, full, offset, target);
+    end
+    format_all(0, 0, 0);
+  endtask
+
+  // Loads in consecutive cycles, each read in the cycle after its transfer by an instruction queued
+  // for it. Load k goes to hart k % 2 (hart 0 alone when one_hart is set) and register index[k];
+  // reader[k] names the reading slot.
+  task automatic load_burst(string name, bit one_hart, int index [$], logic [47:0] reader [$]);
+    int first;
+    int hart [$];
+    int rounds;
+    bit unread;
+
+    settle();
+    $display("bench: cycle %0d, %s", cycle, name);
+    first = stim.loads.size();
+    foreach (index[k]) begin
+      hart.push_back(one_hart ? 0 : k % 2);
+      if (hart[k] == 0)
+        stim.send(reader[k], EMPTY, 0, 2, -1);
+      else
+        stim.send(EMPTY, reader[k], 0, -1, 2);
+      stim.attach_load(hart[k], index[k], stim.random512(), 1, 1);
+      probe_count++;
+    end
+
+    // Store every loaded register at full width, in rounds right behind the readers and again after a
+    // drain while a load is still unread, so that the latency of a late load is measured too.
+    rounds = 0;
+    unread = 1;
+    while (unread && rounds < 20) begin
+      for (int k = 0; k < index.size(); k++) begin
+        bit repeated;
+        repeated = 0;
+        for (int j = 0; j < k; j++)
+          repeated |= (index[j] == index[k] && hart[j] == hart[k]);
+        if (repeated)
+          continue;
+        if (hart[k] == 0)
+          stim.send(stim.store(1, index[k], 12'hd00 + k), EMPTY);
+        else
+          stim.send(EMPTY, stim.store(1, index[k], 12'hd80 + k));
+      end
+      rounds++;
+      if (rounds >= (index.size() + 1) / 2) begin
+        settle();
+        unread = 0;
+        for (int k = first; k < stim.loads.size(); k++)
+          unread |= !stim.loads[k].claimed;
+      end
+    end
+
+    // taken in the first cycle, read in the next
+    for (int k = first; k < stim.loads.size(); k++) begin
+      if (stim.loads[k].transfer != stim.loads[k].first_offer)
+        fail($sformatf("%s: load %0d of hart %0d v%0d offered in cycle %0d was taken in cycle %0d", name, k - first,
+                       stim.loads[k].hart, stim.loads[k].index, stim.loads[k].first_offer, stim.loads[k].transfer));
+      else if (stim.loads[k].read_cycle - stim.loads[k].first_offer != 1)
+        fail($sformatf("%s: load %0d of hart %0d v%0d offered in cycle %0d was first read in cycle %0d", name,
+                       k - first, stim.loads[k].hart, stim.loads[k].index, stim.loads[k].first_offer,
+                       stim.loads[k].read_cycle));
+      checks++;
+    end
+  endtask
+
+  // Loads of hart 0 in sixteen consecutive cycles, to register 48 + k % period, with one reader a cycle
+  // that reads the load of one to six cycles before. Stores read through operand A and the store path,
+  // and ORs through operand B. A period of three makes two entries hold one register.
+  task automatic load_ages(int period);
+    int written [$];
+
+    settle();
+    $display("bench: cycle %0d, reads of loads one to six cycles old, registers repeating every %0d loads", cycle,
+             period);
+    for (int j = 0; j < 22; j++) begin
+      int age;
+      int index;
+      int parity;
+      age = 1 + j % 6;
+      index = (j - age >= 0 && j - age < 16) ? 48 + (j - age) % period : 1;
+      if (j % 2 == 0) begin
+        stim.send(stim.store(1, index, 12'ha00 + j), EMPTY, 0, 2, -1);
+      end else begin
+        // write the parity that the load of the cycle before left free
+        parity = (j - 1 < 16) ? 1 - (48 + (j - 1) % period) % 2 : 0;
+        stim.send(stim.slot_ins(OP_VOR, 1, 4 + 2 * j + parity, 3 - index % 2, index, 0, 0), EMPTY, 0, 2, -1);
+        written.push_back(4 + 2 * j + parity);
+      end
+      if (j < 16)
+        stim.attach_load(0, 48 + j % period, stim.random512(), 2, 0);
+    end
+    settle();
+    foreach (written[k])
+      stim.send(stim.store(1, written[k], 12'ha40 + k), EMPTY);
+    settle();
+  endtask
+
+  // loads in every cycle of a burst or stream, each with its reader
+  task automatic test_bursts();
+    int          index [$];
+    logic [47:0] reader [$];
+    fill_registers(6);
+
+    // three loads to hart 0, read by full-width stores
+    for (int k = 0; k < 3; k++) begin
+      index.push_back(10 + k);
+      reader.push_back(stim.store(1, 10 + k, 12'he00 + k));
+    end
+    load_burst("three loads in consecutive cycles", 1, index, reader);
+
+    // Seven loads of even registers, both harts, read by adds that write odd registers so that no
+    // reservation withholds them.
+    index.delete();
+    reader.delete();
+    for (int k = 0; k < 7; k++) begin
+      index.push_back(16 + 2 * (k / 2));
+      reader.push_back(stim.slot_ins(OP_VADD, 0, 33 + 2 * k, 16 + 2 * (k / 2), 1, 0, 0));
+    end
+    load_burst("burst of seven loads", 0, index, reader);
+
+    // Twenty loads, hart 0 to even and hart 1 to odd registers, each register loaded again six cycles
+    // later while its first entry still lives.
+    index.delete();
+    reader.delete();
+    for (int k = 0; k < 20; k++) begin
+      if (k % 2 == 0) begin
+        index.push_back(24 + 2 * ((k / 2) % 3));
+        reader.push_back(stim.slot_ins(OP_VADD, 0, 41 + 2 * ((k / 2) % 4), 24 + 2 * ((k / 2) % 3), 1, 0, 0));
+      end else begin
+        index.push_back(25 + 2 * ((k / 2) % 3));
+        reader.push_back(stim.store(0, 25 + 2 * ((k / 2) % 3), 12'he40 + k));
+      end
+    end
+    load_burst("stream of twenty loads", 0, index, reader);
+
+    // forwarding from every age of entry while loads keep arriving
+    load_ages(16);
+    load_ages(3);
+
+    // the adds' results
+    for (int k = 33; k < 48; k += 2)
+      stim.send(stim.store(1, k, 12'hf00 + k), stim.store(1, k, 12'hf80 + k));
+    settle();
+  endtask
+
+  // One same-parity pair of hart h, its first read in base+2, with a load of one source transferring
+  // offset cycles after that and, where second is not negative, a load of register second in the cycle
+  // after. A load of the parity of vd withholds the second read in the cycle after its transfer.
+  task automatic pair_case(int hart, int op, bit full, int vs1, int vs2, int loaded, int offset, int vd,
+                           int second = -1);
+    int base;
+    int issue;
+    logic [47:0] slot;
+
+    settle();
+    base = cycle + 12;
+    issue = 3;
+    while ((loaded % 2 == vd % 2 && issue == 3 + offset) || (second >= 0 && second % 2 == vd % 2 && issue == 4 + offset))
+      issue++;
+    slot = stim.slot_ins(op, full, vd, vs1, vs2, 0, stim.alu_imm(0, 0, 0, stim.pick(32)));
+    if (hart == 0)
+      stim.send(slot, EMPTY, base, issue, -1);
+    else
+      stim.send(EMPTY, slot, base, -1, issue);
+    void'(stim.load(hart, loaded, stim.random512(), base + 2 + offset));
+    if (second >= 0)
+      void'(stim.load(hart, second, stim.random512(), base + 3 + offset));
+    settle();
+    if (hart == 0)
+      stim.send(stim.store(1, vd, 12'h600 + offset + 8), EMPTY);
+    else
+      stim.send(EMPTY, stim.store(1, vd, 12'h680 + offset + 8));
+    settle();
+  endtask
+
+  // same-parity pairs against loads of their sources
+  task automatic test_pairs();
+    int ops [3] = '{OP_VADD, OP_VSUB, OP_VMUL};
+    string variants [3] = '{"hart 0, half width, vd of the other parity", "hart 1, full width, vd of the loaded parity",
+                            "hart 0, full width, two loads in consecutive cycles"};
+    fill_registers(6);
+    foreach (variants[variant]) begin
+      $display("bench: cycle %0d, pairs against loads, %s", cycle, variants[variant]);
+      foreach (ops[k]) begin
+        for (int offset = -8; offset <= 2; offset++) begin
+          int hart;
+          int vd;
+          hart = (variant == 1) ? 1 : 0;
+          vd = (variant == 0) ? 9 : 12;
+          if (variant < 2) begin
+            pair_case(hart, ops[k], variant, 4, 4, 4, offset, vd);
+            pair_case(hart, ops[k], variant, 4, 6, 4, offset, vd + 2);
+            pair_case(hart, ops[k], variant, 4, 6, 6, offset, vd + 4);
+          end else begin
+            pair_case(hart, ops[k], 1, 4, 4, 4, offset, vd, 4);
+            pair_case(hart, ops[k], 1, 4, 6, 4, offset, vd + 2, 6);
+            pair_case(hart, ops[k], 1, 4, 6, 6, offset, vd + 4, 4);
+          end
+        end
+      end
+    end
+  endtask
+
+  // Issue priority between the harts, from hart 0 after each reset. Expected cycles count from each
+  // beat's transfer.
+  task automatic test_priority();
+    fill_registers(6);
+
+    // first conflict after reset, full width on either hart
+    $display("bench: cycle %0d, first conflict after reset", cycle);
+    apply_reset(1);
+    stim.send(stim.slot_ins(OP_VADD, 0, 32, 0, 1, 0, 0), stim.slot_ins(OP_VADD, 1, 32, 0, 1, 0, 0), 0, 2, 3);
+    settle();
+    apply_reset(1);
+    stim.send(stim.slot_ins(OP_VADD, 1, 33, 0, 1, 0, 0), stim.store(0, 2, 12'h102), 0, 2, 3);
+    settle();
+
+    // Hart 1 holds a store while hart 0 streams full-width adds, one a beat. The store loses at most one
+    // conflict. The backlog that it leaves in hart 0's queue holds bnd_ready low for a cycle, so beats 4
+    // and 5 transfer two cycles apart.
+    $display("bench: cycle %0d, a store against a full-width stream", cycle);
+    apply_reset(1);
+    for (int k = 0; k < 8; k++) begin
+      int stream [8] = '{2, 3, 3, 3, 4, 3, 3, 3};
+      stim.send(stim.slot_ins(OP_VADD, 1, 34 + k, 2 * k, 2 * k + 1, 0, 0),
+                (k % 4 == 0) ? stim.store(0, 3 + k, 12'h110 + k) : EMPTY, 0, stream[k], (k % 4 == 0) ? 3 : -1);
+    end
+    settle();
+
+    // the mirror, hart 0 winning the first conflict with its store and losing the second
+    apply_reset(1);
+    for (int k = 0; k < 8; k++) begin
+      int stream [8] = '{3, 3, 3, 3, 2, 3, 3, 3};
+      stim.send((k % 4 == 0) ? stim.store(0, 3 + k, 12'h120 + k) : EMPTY,
+                stim.slot_ins(OP_VSUB, 1, 34 + k, 2 * k, 2 * k + 1, 0, 0), 0, (k == 0) ? 2 : (k == 4) ? 3 : -1,
+                stream[k]);
+    end
+    settle();
+
+    // both harts streaming full-width adds take every second cycle; beat 4 waits a cycle for bnd_ready
+    $display("bench: cycle %0d, two full-width streams", cycle);
+    apply_reset(1);
+    for (int k = 0; k < 5; k++) begin
+      int first [5] = '{2, 3, 4, 5, 5};
+      stim.send(stim.slot_ins(OP_VXOR, 1, 40 + k, 2 * k, 2 * k + 1, 0, 0),
+                stim.slot_ins(OP_VADD, 1, 40 + k, 2 * k + 1, 2 * k + 2, 0, 0), 0, first[k], first[k] + 1);
+    end
+    settle();
+
+    // The priority stays with hart 1 through a full-width start without a conflict, and a full-width
+    // NOP counts.
+    $display("bench: cycle %0d, priority kept outside conflicts", cycle);
+    apply_reset(1);
+    stim.send(stim.slot_ins(OP_VADD, 1, 45, 0, 1, 0, 0), stim.slot_ins(OP_VADD, 1, 45, 0, 1, 0, 0), 0, 2, 3);
+    settle();
+    stim.send(stim.slot_ins(OP_VSUB, 1, 46, 0, 1, 0, 0), stim.slot_ins(OP_VSUB, 1, 46, 0, 1, 0, 0), 0, 3, 2);
+    settle();
+    stim.send(stim.store(0, 4, 12'h130), stim.slot_ins(OP_NOP, 1, 0, 0, 0, 0, 0), 0, 2, 3);
+    settle();
+    stim.send(stim.slot_ins(OP_NOP, 1, 0, 0, 0, 0, 0), stim.store(0, 4, 12'h131), 0, 3, 2);
+    settle();
+
+    // a full-width multiply against a store, losing and then winning
+    apply_reset(1);
+    stim.send(stim.slot_ins(OP_VADD, 1, 47, 0, 1, 0, 0), stim.slot_ins(OP_VADD, 1, 47, 0, 1, 0, 0), 0, 2, 3);
+    settle();
+    stim.send(stim.slot_ins(OP_VMUL, 1, 48, 2, 3, 0, 0), stim.store(0, 5, 12'h140), 0, 3, 2);
+    settle();
+    stim.send(stim.slot_ins(OP_VMUL, 1, 49, 2, 3, 0, 0), stim.store(0, 5, 12'h141), 0, 2, 4);
+    settle();
+
+    // stored results
+    for (int k = 32; k < 50; k++)
+      stim.send(stim.store(1, k, 12'h180 + k), stim.store(1, k, 12'h1c0 + k));
+    settle();
+  endtask
+
+  // enables written in one beat
+  task automatic test_enables();
+    fill_registers(6);
+
+    // an instruction beside a packet that disables its hart is queued and issues
+    $display("bench: cycle %0d, enables in one beat", cycle);
+    stim.send(stim.slot_cfg(0, 0, 0, 1, 1, 0), stim.store(0, 9, 12'h009), 0, -1, 2);
+    settle();
+    expect_enables(2'b01);
+    stim.send(EMPTY, stim.slot_cfg(0, 0, 0, 1, 1, 1));
+    stim.send(stim.store(0, 8, 12'h008), stim.slot_cfg(0, 0, 0, 1, 0, 1), 0, 2, -1);
+    settle();
+    expect_enables(2'b10);
+    stim.send(stim.slot_cfg(0, 0, 0, 1, 1, 1), EMPTY);
+    stim.send(stim.slot_cfg(0, 0, 0, 1, 0, 0), stim.slot_ins(OP_VADD, 0, 10, 2, 3, 0, 0), 0, -1, 2);
+    stim.send(EMPTY, stim.slot_cfg(0, 0, 0, 1, 1, 1));
+    stim.send(stim.slot_ins(OP_VADD, 0, 10, 2, 3, 0, 0), stim.slot_cfg(0, 0, 0, 1, 0, 0), 0, 2, -1);
+    stim.send(stim.slot_cfg(0, 0, 0, 1, 1, 1), EMPTY);
+    settle();
+    if (error_flag)
+      fail("an instruction beside a disabling packet was dropped");
+
+    // both slots write the enables, and hart 1's packet wins
+    stim.send(stim.slot_cfg(0, 0, 0, 1, 1, 0), stim.slot_cfg(0, 0, 0, 1, 0, 1));
+    settle();
+    expect_enables(2'b10);
+    stim.send(stim.slot_cfg(0, 0, 0, 1, 0, 1), stim.slot_cfg(0, 0, 0, 1, 1, 0));
+    settle();
+    expect_enables(2'b01);
+    stim.send(stim.slot_cfg(0, 0, 0, 1, 0, 0), stim.slot_cfg(0, 0, 0, 1, 1, 1));
+    settle();
+    expect_enables(2'b11);
+    stim.send(stim.slot_cfg(0, 0, 0, 1, 1, 1), stim.slot_cfg(0, 0, 0, 1, 0, 0));
+    settle();
+    expect_enables(2'b00);
+
+    // a packet without the enable write leaves the other one to decide
+    stim.send(stim.slot_cfg(0, 0, 0, 1, 1, 0), stim.slot_cfg(0, 0, 0, 0, 0, 0));
+    settle();
+    expect_enables(2'b01);
+    stim.send(stim.slot_cfg(0, 0, 0, 0, 0, 0), stim.slot_cfg(0, 0, 0, 1, 1, 1));
+    settle();
+    expect_enables(2'b11);
+    stim.send(stim.store(0, 10, 12'h010), stim.store(0, 10, 12'h110));
+    settle();
+    if (error_flag)
+      fail("a slot was dropped while both harts were enabled");
+
+    // the winning enables apply to the next beat
+    $display("bench: cycle %0d, drops after a two-packet beat", cycle);
+    stim.send(stim.slot_cfg(0, 0, 0, 1, 0, 1), stim.slot_cfg(0, 0, 0, 1, 1, 0));
+    stim.send(stim.store(0, 11, 12'h011), stim.store(0, 11, 12'h111), 0, 2, -1);
+    settle();
+    if (!error_flag)
+      fail("the slot of the disabled hart 1 was not dropped in the bench's own flags");
+    apply_reset(1);
+    stim.send(stim.slot_cfg(0, 0, 0, 1, 1, 0), stim.slot_cfg(0, 0, 0, 1, 0, 1));
+    stim.send(stim.store(0, 12, 12'h012), stim.store(0, 12, 12'h112), 0, -1, 2);
+    settle();
+    if (!error_flag)
+      fail("the slot of the disabled hart 0 was not dropped in the bench's own flags");
+    apply_reset(1);
+  endtask
+
+  // sts_hart_en after a settle
+  function automatic void expect_enables(logic [1:0] expected);
+    if (sts_hart_en !== expected)
+      fail($sformatf("sts_hart_en %b, expected %b", sts_hart_en, expected));
+    checks++;
+  endfunction
+
   // dispatch
+  // run each test of a comma-separated list in turn, from a reset
   task automatic run_test();
-    case (test_name)
+    string names [$];
+    int    start;
+    start = 0;
+    for (int k = 0; k <= test_name.len(); k++) begin
+      if (k == test_name.len() || test_name[k] == ",") begin
+        names.push_back(test_name.substr(start, k - 1));
+        start = k + 1;
+      end
+    end
+    foreach (names[n]) begin
+      if (n > 0) begin
+        settle();
+        apply_reset();
+      end
+      $display("bench: cycle %0d, test %s", cycle, names[n]);
+      run_one(names[n]);
+    end
+
+    // close with probes of both harts
+    settle();
+    probe(0, stim.pick(64));
+    probe(1, stim.pick(64));
+  endtask
+
+  task automatic run_one(string name);
+    case (name)
       "workload":  test_workload();
       "random":    test_random();
       "loads":     test_loads();
@@ -1693,13 +2315,13 @@ module leeward_viu_tb;
       "spans":     test_spans();
       "stores":    test_stores();
       "fullwidth": test_fullwidth();
-      default:     fail($sformatf("unknown test %s", test_name));
+      "overtake":  test_overtake();
+      "bursts":    test_bursts();
+      "pairs":     test_pairs();
+      "priority":  test_priority();
+      "enables":   test_enables();
+      default:     fail($sformatf("unknown test %s", name));
     endcase
-
-    // close with probes of both harts
-    settle();
-    probe(0, stim.pick(64));
-    probe(1, stim.pick(64));
   endtask
 
   // print a figure, whole numbers without a fraction
@@ -1728,6 +2350,7 @@ module leeward_viu_tb;
       figure("store_latency_cycles", store_latency_max);
     if (probe_count > 0)
       figure("load_latency_cycles", load_latency_max);
+    $display("bench: %0d conflicts between the harts, %0d cycles left unjudged", conflicts, unjudged);
     $display("bench: %0d cycles, %0d checks, %0d mismatches", cycle, checks, errors);
     if (errors == 0 && checks > 0)
       $display("BENCH PASS");
@@ -1773,6 +2396,8 @@ module leeward_viu_tb;
     store_latency_max = 0;
     load_latency_max = 0;
     probe_count = 0;
+    conflicts = 0;
+    unjudged = 0;
     first_after_reset = 0;
     beats_after_reset = 0;
     loads_after_reset = 0;
@@ -1793,7 +2418,6 @@ module leeward_viu_tb;
     expect_busy = 2'b00;
     expect_hart_en = 2'b11;
     expect_bnd_ready = 1;
-    expect_ld_ready = 1;
 
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";

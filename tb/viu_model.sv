@@ -73,6 +73,8 @@ package viu_model_pkg;
   typedef struct {
     bit           active;
     bit           writes;
+    bit           overtaken;
+    bit           wrote;
     bit           full;
     int           vd;
     int           passes;
@@ -268,6 +270,8 @@ package viu_model_pkg;
     // loads and their reservations
     int reserve_cycle [$];
     int reserve_parity [$];
+    int reserve_hart [$];
+    int reserve_index [$];
 
     // passes and stores
     multiply_t multiply [2];
@@ -289,6 +293,8 @@ package viu_model_pkg;
       pred_pending.delete();
       reserve_cycle.delete();
       reserve_parity.delete();
+      reserve_hart.delete();
+      reserve_index.delete();
       stores.delete();
       committed_key = -1000;
       mac_count = 0;
@@ -310,6 +316,8 @@ package viu_model_pkg;
         round[h] = 0;
         saturate[h] = 0;
         multiply[h].active = 0;
+        multiply[h].overtaken = 0;
+        multiply[h].wrote = 0;
         multiply[h].last_cycle = -100;
       end
     endfunction
@@ -398,6 +406,20 @@ package viu_model_pkg;
       add_write(w);
       reserve_cycle.push_back(cycle + 1);
       reserve_parity.push_back(index % 2);
+      reserve_hart.push_back(hart);
+      reserve_index.push_back(index);
+
+      // A VMUL of this register issued by now is older than the load, so its later passes write nothing.
+      if (multiply[hart].active && multiply[hart].writes && multiply[hart].vd == index)
+        multiply[hart].overtaken = 1;
+    endfunction
+
+    // a load of this register transferred in the given cycle
+    function bit loaded_in(int hart, int index, int cycle);
+      for (int k = 0; k < reserve_cycle.size(); k++)
+        if (reserve_cycle[k] == cycle + 1 && reserve_hart[k] == hart && reserve_index[k] == index)
+          return 1;
+      return 0;
     endfunction
 
     // lane write of bytes under the predicate
@@ -428,7 +450,8 @@ package viu_model_pkg;
         return;
       if (!first && multiply[hart].writes && reserved(cycle, multiply[hart].vd % 2))
         return;
-      if (multiply[hart].writes)
+      multiply[hart].wrote = multiply[hart].writes && !multiply[hart].overtaken;
+      if (multiply[hart].wrote)
         lane_write(hart, multiply[hart].vd, cycle, multiply[hart].result, multiply[hart].result_known,
                    width_bytes(hart, multiply[hart].full) & pass_bytes(multiply[hart].format, mul_lanes, multiply[hart].done),
                    multiply[hart].pred);
@@ -528,6 +551,7 @@ package viu_model_pkg;
         end
         multiply[hart].active = 1;
         multiply[hart].writes = (op == OP_VMUL);
+        multiply[hart].overtaken = 0;
         multiply[hart].full = ins.full;
         multiply[hart].vd = ins.vd;
         multiply[hart].passes = pass_count(format[hart], mul_lanes);
@@ -538,6 +562,8 @@ package viu_model_pkg;
         multiply[hart].result = result;
         multiply[hart].result_known = result_known;
         pass_of(hart, cycle, 1);
+        if (op == OP_VMUL && loaded_in(hart, ins.vd, cycle))
+          multiply[hart].overtaken = 1;
         return 0;
       end
 
@@ -629,6 +655,8 @@ package viu_model_pkg;
       pred_pending.delete();
       reserve_cycle.delete();
       reserve_parity.delete();
+      reserve_hart.delete();
+      reserve_index.delete();
       stores.delete();
       reset_state();
     endfunction
@@ -640,6 +668,8 @@ package viu_model_pkg;
       while (reserve_cycle.size() > 0 && reserve_cycle[0] < cycle - 2) begin
         void'(reserve_cycle.pop_front());
         void'(reserve_parity.pop_front());
+        void'(reserve_hart.pop_front());
+        void'(reserve_index.pop_front());
       end
     endfunction
 

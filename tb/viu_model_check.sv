@@ -70,7 +70,7 @@ module viu_model_check;
     staging = '0;
     model = new(16);
     if (!$value$plusargs("vectors=%s", path))
-      path = "tests/cases/model_vectors.txt";
+      path = "tests/cases/interface_vectors.txt";
     file = $fopen(path, "r");
     if (file == 0) begin
       $display("MODEL FAIL cannot open %s", path);

@@ -32,13 +32,13 @@ done
 runs="+test=workload
 +test=random +seed=1
 +test=random +seed=2
-+test=loads
-+test=multiply
-+test=config
++test=loads,bursts
++test=multiply,overtake,pairs
++test=config,enables
 +test=reset
 +test=spans
 +test=stores
-+test=fullwidth"
++test=fullwidth,priority"
 period=+period_ns=0.909
 
 passed=0

@@ -5,6 +5,8 @@ import re
 import sys
 
 INSTANCE = re.compile(r"^\s*(\S+)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s+\(")
+PIN = re.compile(r"\.(\w+)\(([^()]*)\)")
+PASS_THROUGH = re.compile(r"^(BUF|HB\d|INV|CKINVDC)x\w+_ASAP7_75t_(R|L|SL)$")
 
 
 # Read the traced order of one chain
@@ -59,6 +61,34 @@ def set_pin(lines, span, pin, net):
     return old
 
 
+# Walk back from a net through buffers and inverters to the instance that drives it
+def driving_instance(lines, net):
+    drivers = {}
+    inputs = {}
+    for start, line in enumerate(lines):
+        match = INSTANCE.match(line)
+        if not match or match.group(1) in ("module", "input", "output", "wire", "assign"):
+            continue
+        name = match.group(2)
+        name = name[1:] if name.startswith("\\") else name
+        end = start
+        while not lines[end].rstrip().endswith(");"):
+            end += 1
+        pins = dict(PIN.findall(" ".join(lines[start:end + 1])))
+        for pin in ("Y", "Q", "QN"):
+            if pin in pins:
+                drivers[pins[pin].strip()] = (name, match.group(1))
+        inputs[name] = pins.get("A", "").strip()
+    seen = set()
+    while net in drivers and net not in seen:
+        seen.add(net)
+        name, cell = drivers[net]
+        if not PASS_THROUGH.match(cell):
+            return name
+        net = inputs[name]
+    return None
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
@@ -68,6 +98,7 @@ def main():
     parser.add_argument("--swap-scan-inputs", nargs=2, type=int, metavar="POSITION")
     parser.add_argument("--move-scan-input", type=int, metavar="POSITION")
     parser.add_argument("--tie-scan-enable-low", type=int, metavar="POSITION")
+    parser.add_argument("--expect", required=True, help="file for the chains that the fault has to fail")
     arguments = parser.parse_args()
 
     with open(arguments.netlist) as handle:
@@ -80,6 +111,7 @@ def main():
         return 2
     names = [members[position] for position in positions]
     spans = instance_spans(lines, names)
+    expected = {arguments.chain}
 
     # Swap the scan inputs of two stages
     if arguments.swap_scan_inputs:
@@ -95,6 +127,16 @@ def main():
         old = set_pin(lines, spans[names[0]], "SI", data)
         print(f"plant_fault: chain {arguments.chain}: scan input of {names[0]} moved from {old} to {data}")
 
+        # A data net driven from a stage of another chain forks that chain's scan path too
+        driver = driving_instance(lines, data)
+        with open(arguments.order) as handle:
+            handle.readline()
+            for line in handle:
+                number, _, name = line.rstrip("\n").split("\t")
+                if name == driver and int(number) != arguments.chain:
+                    expected.add(int(number))
+                    print(f"plant_fault: {data} comes from {driver}, a stage of chain {number}, whose path now forks")
+
     # Hold one stage out of shift
     else:
         old = set_pin(lines, spans[names[0]], "SE", "1'b0")
@@ -102,6 +144,8 @@ def main():
 
     with open(arguments.faulted, "w") as handle:
         handle.write("\n".join(lines))
+    with open(arguments.expect, "w") as handle:
+        handle.write(" ".join(str(chain) for chain in sorted(expected)) + "\n")
     return 0
 
 

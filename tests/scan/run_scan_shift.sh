@@ -144,7 +144,8 @@ else
   result fail "${enables:-scan_en drives an unknown number of} scan enables"
 fi
 
-# Plant one fault in a copy and see that only its chain fails
+# Plant one fault in a copy and see that only its chain fails, and the chain
+# whose path the fault forks
 # Swapped scan inputs leave a shorter chain that still shifts, so only the
 # record catches them. A stage held out of shift keeps its scan path whole,
 # so its chain fails in the simulation alone.
@@ -154,14 +155,15 @@ plant() {
   shift 2
   local copy=$build/$name.v
   timeout 300 python3 tests/scan/plant_fault.py "$netlist" "$copy" --order "$build/netlist/order.tsv" \
-    --chain "$chain" "$@" || stop "fault $name could not be planted"
+    --chain "$chain" --expect "$build/$name.expect" "$@" || stop "fault $name could not be planted"
   check_netlist "$name" "$copy" || stop "the copy with $name could not be checked"
-  local caught
+  local caught expected
   caught=$(failed_chains "$name")
-  if [ "$caught" = "$chain" ]; then
-    result pass "$name on chain $chain caught, and only there"
+  expected=$(cat "$build/$name.expect")
+  if [ -n "$expected" ] && [ "$caught" = "$expected" ]; then
+    result pass "$name on chain $chain caught, and only on chains '$expected'"
   else
-    result fail "$name on chain $chain: failed chains are '${caught:-none}'"
+    result fail "$name on chain $chain: failed chains are '${caught:-none}', expected '$expected'"
   fi
   rm -f "$copy"
 }

@@ -108,12 +108,22 @@ else
 fi
 
 # Write the job
+# The proof takes every power-up state of the netlist (mode replace). With
+# EQUIV_CLAIM=reset both designs start from rst_n held low for three cycles,
+# which lets the search give a trace for a difference that only shows after
+# a reset.
+case "${EQUIV_CLAIM:-replace}" in
+    replace) claim='mode: replace' ;;
+    reset) claim='mode: reset\nreset: {rst_n: 0}\nreset_cycles: 3' ;;
+    *) echo "equiv: FAIL, unknown claim ${EQUIV_CLAIM}"; exit 4 ;;
+esac
+echo "equiv: claim ${EQUIV_CLAIM:-replace}"
 quoted=""
 for library in $libraries; do
     quoted="$quoted${quoted:+, }'$library'"
 done
 sed -e "s|@TOP@|$top|g" -e "s|@LIBERTY_FILES@|$quoted|" -e "s|@HINTS@|$hints|" \
-    -e "s|@THREADS@|$threads|" -e "s|@BUDGET@|$budget|" tools/equiv_job.yaml.in > "$work/job.yaml"
+    -e "s|@THREADS@|$threads|" -e "s|@BUDGET@|$budget|" -e "s|@CLAIM@|$claim|" tools/equiv_job.yaml.in > "$work/job.yaml"
 
 # Run the check in its folder
 # The outer time-out only catches a hang past the tool's own budget.

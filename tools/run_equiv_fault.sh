@@ -30,8 +30,11 @@ fi
 echo "equiv-fault: gate $gate made XNOR2x2 in $broken"
 
 # Run the check, which has to find the difference
+# With every power-up state allowed, a difference that needs the reset to
+# show ends as no answer (seen on the first XOR2x2 of the netlist of
+# commit e99031d), so the fault run starts both designs from the reset.
 set +e
-tools/run_equiv.sh "$broken" "$work" ${stages:+"$stages"}
+EQUIV_CLAIM=reset EQUIV_BUDGET=${EQUIV_FAULT_BUDGET:-3600} tools/run_equiv.sh "$broken" "$work" ${stages:+"$stages"}
 status=$?
 set -e
 

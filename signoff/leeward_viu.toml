@@ -83,26 +83,26 @@ load_ff = 3
 # Written by scripts/power_feed.tcl (make power-feed) from the power grid database
 [power]
 sources.VDD = [
-    ["M9", 12.76, 13.76], ["M9", 12.76, 7.36], ["M9", 6.36, 13.76], ["M9", 6.36, 7.36],  # pad at 10.37, 10.22
-    ["M9", 12.76, 90.56], ["M9", 12.76, 96.96], ["M9", 6.36, 90.56], ["M9", 6.36, 96.96],  # pad at 10.37, 93.42
-    ["M9", 12.76, 173.76], ["M9", 12.76, 180.16], ["M9", 6.36, 173.76], ["M9", 6.36, 180.16],  # pad at 10.37, 176.62
-    ["M9", 51.16, 45.76], ["M9", 51.16, 52.16], ["M9", 51.16, 58.56], ["M9", 57.56, 45.76], ["M9", 57.56, 52.16], ["M9", 57.56, 58.56],  # pad at 53.57, 51.82
-    ["M9", 51.16, 128.96], ["M9", 51.16, 135.36], ["M9", 51.16, 141.76], ["M9", 57.56, 128.96], ["M9", 57.56, 135.36], ["M9", 57.56, 141.76],  # pad at 53.57, 135.02
-    ["M9", 102.36, 13.76], ["M9", 102.36, 7.36], ["M9", 95.96, 13.76], ["M9", 95.96, 7.36],  # pad at 96.77, 10.22
-    ["M9", 102.36, 90.56], ["M9", 102.36, 96.96], ["M9", 95.96, 90.56], ["M9", 95.96, 96.96],  # pad at 96.77, 93.42
-    ["M9", 102.36, 173.76], ["M9", 102.36, 180.16], ["M9", 95.96, 173.76], ["M9", 95.96, 180.16],  # pad at 96.77, 176.62
-    ["M9", 134.36, 45.76], ["M9", 134.36, 52.16], ["M9", 134.36, 58.56], ["M9", 140.76, 45.76], ["M9", 140.76, 52.16], ["M9", 140.76, 58.56],  # pad at 139.97, 51.82
-    ["M9", 134.36, 128.96], ["M9", 134.36, 135.36], ["M9", 134.36, 141.76], ["M9", 140.76, 128.96], ["M9", 140.76, 135.36], ["M9", 140.76, 141.76],  # pad at 139.97, 135.02
+    ["M9", 12.76, 13.76], ["M9", 12.76, 20.16], ["M9", 19.16, 13.76], ["M9", 19.16, 20.16],  # pad at 13.72, 14.41
+    ["M9", 12.76, 103.36], ["M9", 12.76, 96.96], ["M9", 19.16, 103.36], ["M9", 19.16, 96.96],  # pad at 13.72, 97.61
+    ["M9", 12.76, 180.16], ["M9", 12.76, 186.56], ["M9", 19.16, 180.16], ["M9", 19.16, 186.56],  # pad at 13.72, 180.81
+    ["M9", 51.16, 52.16], ["M9", 51.16, 58.56], ["M9", 57.56, 52.16], ["M9", 57.56, 58.56],  # pad at 56.92, 56.01
+    ["M9", 51.16, 135.36], ["M9", 51.16, 141.76], ["M9", 57.56, 135.36], ["M9", 57.56, 141.76],  # pad at 56.92, 139.21
+    ["M9", 102.36, 13.76], ["M9", 102.36, 20.16], ["M9", 95.96, 13.76], ["M9", 95.96, 20.16],  # pad at 100.12, 14.41
+    ["M9", 102.36, 103.36], ["M9", 102.36, 96.96], ["M9", 95.96, 103.36], ["M9", 95.96, 96.96],  # pad at 100.12, 97.61
+    ["M9", 102.36, 180.16], ["M9", 102.36, 186.56], ["M9", 95.96, 180.16], ["M9", 95.96, 186.56],  # pad at 100.12, 180.81
+    ["M9", 140.76, 52.16], ["M9", 140.76, 58.56], ["M9", 147.16, 52.16], ["M9", 147.16, 58.56],  # pad at 143.32, 56.01
+    ["M9", 140.76, 135.36], ["M9", 140.76, 141.76], ["M9", 147.16, 135.36], ["M9", 147.16, 141.76],  # pad at 143.32, 139.21
 ]
 sources.VSS = [
-    ["M9", 15.96, 48.96], ["M9", 15.96, 55.36], ["M9", 9.56, 48.96], ["M9", 9.56, 55.36],  # pad at 10.37, 51.82
-    ["M9", 15.96, 132.16], ["M9", 15.96, 138.56], ["M9", 9.56, 132.16], ["M9", 9.56, 138.56],  # pad at 10.37, 135.02
-    ["M9", 47.96, 10.56], ["M9", 47.96, 16.96], ["M9", 47.96, 4.16], ["M9", 54.36, 10.56], ["M9", 54.36, 16.96], ["M9", 54.36, 4.16],  # pad at 53.57, 10.22
-    ["M9", 47.96, 100.16], ["M9", 47.96, 87.36], ["M9", 47.96, 93.76], ["M9", 54.36, 100.16], ["M9", 54.36, 87.36], ["M9", 54.36, 93.76],  # pad at 53.57, 93.42
-    ["M9", 47.96, 170.56], ["M9", 47.96, 176.96], ["M9", 47.96, 183.36], ["M9", 54.36, 170.56], ["M9", 54.36, 176.96], ["M9", 54.36, 183.36],  # pad at 53.57, 176.62
-    ["M9", 92.76, 48.96], ["M9", 92.76, 55.36], ["M9", 99.16, 48.96], ["M9", 99.16, 55.36],  # pad at 96.77, 51.82
-    ["M9", 92.76, 132.16], ["M9", 92.76, 138.56], ["M9", 99.16, 132.16], ["M9", 99.16, 138.56],  # pad at 96.77, 135.02
-    ["M9", 137.56, 10.56], ["M9", 137.56, 16.96], ["M9", 137.56, 4.16], ["M9", 143.96, 10.56], ["M9", 143.96, 16.96], ["M9", 143.96, 4.16],  # pad at 139.97, 10.22
-    ["M9", 137.56, 100.16], ["M9", 137.56, 87.36], ["M9", 137.56, 93.76], ["M9", 143.96, 100.16], ["M9", 143.96, 87.36], ["M9", 143.96, 93.76],  # pad at 139.97, 93.42
-    ["M9", 137.56, 170.56], ["M9", 137.56, 176.96], ["M9", 137.56, 183.36], ["M9", 143.96, 170.56], ["M9", 143.96, 176.96], ["M9", 143.96, 183.36],  # pad at 139.97, 176.62
+    ["M9", 15.96, 55.36], ["M9", 15.96, 61.76], ["M9", 9.56, 55.36], ["M9", 9.56, 61.76],  # pad at 13.72, 56.01
+    ["M9", 15.96, 138.56], ["M9", 15.96, 144.96], ["M9", 9.56, 138.56], ["M9", 9.56, 144.96],  # pad at 13.72, 139.21
+    ["M9", 54.36, 10.56], ["M9", 54.36, 16.96], ["M9", 60.76, 10.56], ["M9", 60.76, 16.96],  # pad at 56.92, 14.41
+    ["M9", 54.36, 100.16], ["M9", 54.36, 93.76], ["M9", 60.76, 100.16], ["M9", 60.76, 93.76],  # pad at 56.92, 97.61
+    ["M9", 54.36, 176.96], ["M9", 54.36, 183.36], ["M9", 60.76, 176.96], ["M9", 60.76, 183.36],  # pad at 56.92, 180.81
+    ["M9", 105.56, 55.36], ["M9", 105.56, 61.76], ["M9", 99.16, 55.36], ["M9", 99.16, 61.76],  # pad at 100.12, 56.01
+    ["M9", 105.56, 138.56], ["M9", 105.56, 144.96], ["M9", 99.16, 138.56], ["M9", 99.16, 144.96],  # pad at 100.12, 139.21
+    ["M9", 137.56, 10.56], ["M9", 137.56, 16.96], ["M9", 143.96, 10.56], ["M9", 143.96, 16.96],  # pad at 143.32, 14.41
+    ["M9", 137.56, 100.16], ["M9", 137.56, 93.76], ["M9", 143.96, 100.16], ["M9", 143.96, 93.76],  # pad at 143.32, 97.61
+    ["M9", 137.56, 176.96], ["M9", 137.56, 183.36], ["M9", 143.96, 176.96], ["M9", 143.96, 183.36],  # pad at 143.32, 180.81
 ]

@@ -3,7 +3,8 @@
 set rail_width 0.018
 set strap_pitch 5.4
 set macro_strap_pitch 2.16
-set mesh_pitch 10.6
+# Planned M7 pitch, half the first 10.6 um for the macro drop; the grid fits it to the core width
+set mesh_pitch 5.3
 set mesh_m7_width 0.544
 
 # Upper mesh on M8 and M9, pitch between straps of one net

@@ -7,6 +7,12 @@ the RTL was written. The last column names the bench run, directed test or
 flow run that shows the fix holds. Bench runs are named by their ``+test``
 value in the testbench.
 
+A second review of the plan, after the first whole sign-off run, gave R18 to
+R23. Each was first tested on the RTL as it then stood. R18, R19 and R21
+failed there and were fixed in the RTL and the interface. R20, R22 and R23
+passed, because the interface and the RTL already settled them, and the
+interface now states the rule in full.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 30 8 30 27
@@ -138,3 +144,64 @@ value in the testbench.
      - minor
      - The channel width is W/4 - 16.72 um from the frozen outline.
      - floorplan check
+   * - R18
+     - Hart 0 issued a two-pass ``VMUL`` to v5 in cycle T, and a load to v5
+       transferred in T. The reservation moved pass 1 from T+1 to T+2, past
+       the load's write in T+7, and v5 ended half load and half product,
+       although the load is the later arrival.
+     - serious
+     - Passes issued after the transfer of a load of their destination
+       write nothing, so the load wins in every byte.
+     - ``overtake`` (loads of the destination and of another register of
+       its parity, two cycles before to three after pass 0, 32x16 and 64x8,
+       half and full width)
+   * - R19
+     - Loads offered in cycles 0, 1 and 2. Two entries that each live seven
+       cycles took the third in cycle 7, and its reader issued in cycle 8, a
+       load latency of 6 against the bound of 4.
+     - serious
+     - Seven entries, used in turn, so ``ld_ready`` is high outside reset
+       and every load is taken in its first cycle. The channels, the entry
+       selects and the outline were sized again for them.
+     - ``bursts`` (three, seven and twenty loads in consecutive cycles, each
+       read at once), figure ``load_latency_cycles``
+   * - R20
+     - A same-parity pair reads in two cycles. With one select set in the
+       first cycle, a load between the reads gave old data times new, or
+       the second read took an entry that had retired.
+     - serious
+     - Each read takes the entry or the macro by the loads known in its own
+       cycle, and the first source is taken again from the entry at issue.
+       The RTL did this already.
+     - ``pairs`` (pairs of one and of two registers against loads from eight
+       cycles before to two after the first read)
+   * - R21
+     - Hart 1 held one half-width store while hart 0 sent independent
+       full-width bundles every cycle. The full-width rule stalled hart 1 in
+       every cycle, for as long as the stream lasted.
+     - serious
+     - A priority bit decides each conflict between the harts and passes to
+       the hart that lost, so a waiting instruction wins the next conflict.
+       Hart 0 holds it after reset.
+     - ``priority`` (first conflict after reset, a store against a
+       full-width stream, two full-width streams), and the bench's check of
+       every conflict cycle in all runs
+   * - R22
+     - ``rst_n`` fell just before an edge while a write to v63 entered WB. A
+       reset on the write address registers reached two address bits and not
+       the enable, and the macro wrote v15.
+     - serious
+     - The write address, data and mask registers have no reset, and their
+       inputs do not depend on it. Only the write enables reset. The RTL did
+       this already.
+     - ``make check-write-reset`` on the netlist, which fails on a copy of
+       the RTL whose address registers take the reset
+   * - R23
+     - A beat with a packet disabling hart 1 in slot 0 and an instruction of
+       hart 1 in slot 1, or with two packets writing different enables, had
+       no outcome in the plan.
+     - minor
+     - Both slots are checked against the enables before the beat, and hart
+       1's packet wins when both write them. The interface stated this
+       already.
+     - ``enables``

@@ -25,7 +25,7 @@ Hand-off views
      - Verilog of the routed block, with the scan chains, their lengths and
        their polarity
    * - LEF
-     - abstract with the outline (150.336 x 186.84 um), the signal pins, the
+     - abstract with the outline (157.032 x 195.210 um), the signal pins, the
        M9 supply straps as the ``VDD`` and ``VSS`` pins, and every used layer
        blocked over the whole outline
    * - Liberty
@@ -108,7 +108,8 @@ the neighbour and the wire between the blocks may take, out of the 909 ps
 period, counted from the mean clock arrival at the block's port registers.
 The block keeps the rest. Its inputs go straight to registers, and its
 outputs come straight from registers, apart from the reset gating of
-``bnd_ready``, ``ld_ready`` and ``st_valid``.
+``bnd_ready`` and ``st_valid``. ``ld_ready`` is the output of the reset
+synchronizer.
 
 .. list-table:: Port budgets in mode ``func``
    :header-rows: 1
@@ -201,10 +202,11 @@ Load port
 
 The sample memory offers a load with ``ld_valid`` and holds ``ld_hart``,
 ``ld_reg`` and ``ld_data`` until the cycle in which ``ld_ready`` is also high.
-The block takes two loads in seven cycles, in bursts of two. A load offered
-within that rate is taken in the cycle it arrives. A faster source sees
-``ld_ready`` low and waits. The exact rule for ``ld_ready`` is in section
-"Loads" of the interface.
+``ld_ready`` is high whenever the block is out of reset, so every load is
+taken in the cycle it arrives, up to one load in every cycle. A stream of
+loads does hold back the lane writes of each load's register parity for one
+cycle after each transfer, so the issue rate drops while it lasts. The rules
+are in section "Loads" of the interface.
 
 
 Store port
@@ -227,8 +229,8 @@ the M9 straps as the ``VDD`` and ``VSS`` pins. Its static IR drop must stay
 within the specification's limit of 3% per rail, with each macro taken at
 1.2 mW. The analysis feeds the block from an array of 16 um micro-bump pads,
 four columns at 43.2 um by five rows at 41.6 um, centred on the core
-(columns at x = 10.37, 53.57, 96.77 and 139.97 um, rows at y = 10.22, 51.82,
-93.42, 135.02 and 176.62 um from the die's lower left corner), with VDD and
+(columns at x = 13.72, 56.92, 100.12 and 143.32 um, rows at y = 14.41, 56.01,
+97.61, 139.21 and 180.81 um from the die's lower left corner), with VDD and
 VSS in a checkerboard and VDD on the lower left pad. Each pad feeds every
 crossing of its net's M8 and M9 straps that lies wholly under it. The SoC's
 bumps, or its grid, must reach each rail at those pads, or the block's own
@@ -245,10 +247,13 @@ Open items
 ----------
 
 The block is routed to GDS and signed off: the whole sign-off run on commit
-a46f7ff, in both modes at every corner, ends in SIGNOFF PASS. Figures that
+56722e9, in both modes at every corner, ends in SIGNOFF PASS. That commit
+has seven load buffer entries, so the outline, the pins' positions along the
+edges and the bump feed differ from the views of commit a46f7ff, and a top
+level placed with those views must take the new ones. Figures that
 rest on the timing view of the register macro stay estimates, because that
 view is typical only.
 
-The RTL is frozen, and the outline is fixed at 150.336 x 186.84 um (core
-146.016 x 182.520 um), as "Leeward-VIU implementation plan" derives it in
+The RTL is frozen, and the outline is fixed at 157.032 x 195.210 um (core
+152.712 x 190.890 um), as "Leeward-VIU implementation plan" derives it in
 section "Core".

@@ -110,7 +110,7 @@ Units
      - signed 16x16 multipliers in two stages, half of them in each half
    * - load port
      - ``viu_load_port``
-     - west port register, ``ld_ready``, two load buffer entries
+     - west port register, seven load buffer entries
    * - store port
      - ``viu_store_port``
      - store data, transport and east output registers
@@ -173,8 +173,11 @@ Width
    A half-width instruction uses only its hart's half. A full-width
    instruction uses all four banks. It waits until the other hart has no
    pass or second read pending, then issues, and the other hart stalls for
-   that cycle. When both harts offer a full-width instruction they take turns,
-   to avoid starving either hart.
+   that cycle. When both harts could start and one of them is full-width, a
+   priority bit decides, and it passes to the losing hart. Without it, a
+   stream of full-width bundles from one hart would hold back a half-width
+   bundle of the other for as long as the stream lasts, and a sequencer that
+   waits for the other hart to go idle would wait forever.
 
 Same-parity pairs
    Two sources of one parity need two reads of one bank read port. The first
@@ -191,6 +194,11 @@ Multiply passes
    cycle of its hart and writes six cycles later under a mask limited to its
    own elements. The passes therefore need no extra write port. The pass
    counts of each format are in section "Multiplies" of the interface.
+   A load of the destination that transfers in the cycle of a pass, or
+   between passes, is younger than the multiply and must win. The reservation
+   withholds the next pass, which would land after the load, so every pass
+   after the transfer writes nothing. Without that, the register would end up
+   part load and part product.
 
 Scoreboard
    Each hart has a scoreboard of its vector and predicate registers. Without
@@ -208,16 +216,26 @@ Write-port reservation for loads
    that parity, which frees the write slot six cycles later for the load.
 
 Load write slots and forwarding
-   Each load moves into one of two buffer entries, whose 64-bit slices sit
-   in the column channels beside the banks. The entry loads the write
-   register for the freed slot and forwards its data in RD to each read
-   issued from the cycle after the transfer until the load is in the macros.
-   The loaded value is therefore readable one cycle after it arrives, and
-   each lane write is ordered before or after the load by its issue cycle.
-   Two entries that each live seven cycles give a rate of two loads in seven
-   cycles, in bursts of two. ``ld_ready`` is computed from past transfers
-   alone, so that it comes from a register and never waits on the issue
-   decision.
+   Each load moves into one of seven buffer entries, used in turn, whose
+   64-bit slices sit in the column channels beside the banks. The entry loads
+   the write register for the freed slot and forwards its data in RD to each
+   read issued from the cycle after the transfer until the load is in the
+   macros. The loaded value is therefore readable one cycle after it
+   arrives, and each lane write is ordered before or after the load by its
+   issue cycle. An entry lives seven cycles, so seven entries take a load in
+   every cycle and ``ld_ready`` is high whenever the block is out of reset.
+   With two entries, the third load of a burst waited until cycle 7 and its
+   reader issued six cycles after the load first arrived, against the bound
+   of four. A load that arrives while an older load of the same register is
+   buffered takes over the forwarding, so at most one entry matches a source
+   and the select is one-hot.
+
+Pair reads and loads
+   A pair reads its sources in two cycles, and a load can arrive between
+   them. Each read therefore takes the entry or the macro by the loads known
+   in its own cycle, and in the issue cycle the first source is taken again
+   from the entry if its load arrived in the first cycle. Both operands then
+   hold the registers as of the issue cycle.
 
 Configuration
    Hart enables change in link order as a beat enters the queues. A disable
@@ -430,14 +448,15 @@ table run from one strap to the next of the same net.
      -
    * - M7
      - 0.544 um
-     - 10.6 um
+     - 5.3 um, fitted to the core
      - widest width the layer allows; M7 also carries signals
    * - M8, M9
      - 2.0 um
      - 6.4 um
      - VDD and VSS alternate 3.2 um apart, with 1.2 um gaps
 
-At TT the block draws 146 mW, about 0.21 A a rail, or 5.5 W/mm2 over the
+At TT the block drew 146 mW with two load buffer entries (151 mW with
+seven), about 0.21 A a rail, or 5.5 W/mm2 over the
 core. The limit is 21 mV, so the grid between the bumps and the cells may
 present only about 0.1 ohm on average. The sign-off resistances make M7 to M9
 0.4 ohm a square. Straps of 1.6 um at 21.6 um gave each net 5.4 ohm a square
@@ -468,10 +487,10 @@ falls.
    * - pads on the block
      - 4 columns by 5 rows, 10 VDD and 10 VSS
    * - pad centres
-     - x = 10.37, 53.57, 96.77, 139.97 um; y = 10.22, 51.82, 93.42, 135.02,
-       176.62 um; VDD where column and row add to an even number
+     - x = 13.72, 56.92, 100.12, 143.32 um; y = 14.41, 56.01, 97.61, 139.21,
+       180.81 um; VDD where column and row add to an even number
    * - source points
-     - 4 or 6 a pad, 48 for VDD and 52 for VSS
+     - 4 a pad, 40 for VDD and 40 for VSS
    * - current
      - about 21 mA a pad
 
@@ -495,6 +514,18 @@ section) meets the limit on both rails. Power was 146.3 mW. The whole
 sign-off run on commit a46f7ff (``build/signoff/full2``) measured the same
 drop and power on that layout.
 
+The seven load buffer entries widened the core by 6.7 um and raised the power
+to 152 mW. At the pitch of 10.6 um the last VDD strap on M7 again fell just
+west of the east macros, and VDD read 3.34% there. The grid now fits the M7
+pitch to the core, nearest the planned pitch, so that a strap of each net
+lies at least 1 um inside the macros at both ends of each row. Fitted from
+10.6 um (to 10.7 um) that left 3.01%, because one M7 strap of a net still
+carried each macro's current from M8 down to its M6 and M5 straps. At a
+planned 5.3 um each macro has two or three M7 straps of each net. The last
+three rows come from the sign-off command's power and drop checks on layouts
+of the RTL of commit e99031d (runs ``build/signoff/full4``,
+``build/signoff/ir_m7`` and ``build/signoff/ir_m7b``).
+
 .. list-table:: Static drop
    :header-rows: 1
 
@@ -514,6 +545,19 @@ drop and power on that layout.
      - 2.84% (19.9 mV)
      - 2.59% (18.1 mV)
      - macro ``u_bank2.u_col1.u_ram`` at (42.8, 170.6) on VDD
+   * - seven entries, wider core, M7 at 10.6 um
+     - 3.34% (23.4 mV)
+     - 2.91%
+     - macro ``u_bank1.u_col3.u_ram`` at (150.7, 16.1) on VDD
+   * - seven entries, M7 fitted to 10.7 um
+     - 3.01%
+     - 2.93%
+     - macro ``u_bank1.u_col3.u_ram`` on VDD
+   * - seven entries, M7 at 5.3 um
+     - 2.35% (16.5 mV)
+     - 2.47% (17.3 mV)
+     - macros ``u_bank1.u_col3.u_ram`` on VDD and ``u_bank2.u_col0.u_ram``
+       at (6.3, 179.0) on VSS
 
 These figures take each macro at 1.2 mW and rest on the activity of the
 bench's workload, so they are estimates.
@@ -544,7 +588,8 @@ mean clock arrival. Rows that rest on the macro view are estimates.
    * - west inputs to the load port register (410 ps outside)
      - 909 - 410 - 27 - 35 = 437 ps, divided by 1.05
      - about 415 ps
-   * - ``ld_ready`` and east outputs to their pins (410 ps outside)
+   * - ``ld_ready`` (from the reset synchronizer) and east outputs to
+       their pins (410 ps outside)
      - 909 - 410 - 27 - 90 = 382 ps, divided by 1.05
      - about 360 ps
    * - RA and WB, register to macro pins (estimate)
@@ -553,7 +598,8 @@ mean clock arrival. Rows that rest on the macro view are estimates.
    * - RD, macro to operand register (estimate)
      - 218 ps access, 240 ps derated, starting 110 ps early:
        909 - 27 - 35 - 240 + 110 = 717 ps, divided by 1.05
-     - about 680 ps, or 580 ps without the lead
+     - about 680 ps, or 580 ps without the lead, less about 40 ps for the
+       seven-way entry select ahead of the operand select
    * - E1, operand register to E1 register
      - 909 - 27 - 35 - 90 = 757 ps, divided by 1.05, is 721 ps, less the
        butterfly (about 80 ps) and the crossing wire (about 60 ps)
@@ -610,7 +656,11 @@ Cells
      - about 12,500
 
 The flops are counted from the registers of each unit (for example 64
-accumulators of 40 bits, and 2 x 8 x 64 predicate bits). At about 0.36 um2
+accumulators of 40 bits, and 2 x 8 x 64 predicate bits). The table was drawn
+up for two load buffer entries. The seven entries add 2,560 data flops and
+the seven-way selects of the write path and of both operands in each half.
+Synthesis counted 90,968 cells, 16,555 of them registers, against 84,185 and
+13,895 with two entries (area 16,748 against 15,387 um2). At about 0.36 um2
 for an SDFH cell and about 0.09 um2 for the average combinational cell, the
 cells take about 11,500 um2.
 
@@ -635,13 +685,15 @@ about 175.3 um. Two macro rows (56 um) and the control strip (20 um) leave
 about 50 um of lanes in each band. These figures were estimates until the
 outline was fixed at RTL freeze.
 
-The RTL is frozen at commit 0ab673c, the last change to ``rtl/``. Its netlist
-with scan flops fixed the core at 146.016 x 182.520 um (1.25 tall to wide,
-61.8% utilization), inside a die of 150.336 x 186.84 um, which puts the
-channels at 146.016 / 4 - 16.72 = 19.784 um. The floorplan derives the core
-from the netlist's area at each build, so a change to the RTL after the
-freeze would change the outline and reopen the floorplan and the top level's
-placement of the block.
+The RTL was first frozen at commit 0ab673c, with a core of 146.016 x
+182.520 um. The seven load buffer entries reopened it. The RTL is now frozen
+at commit e99031d, the last change to ``rtl/``. Its netlist with scan flops
+fixes the core at 152.712 x 190.890 um (1.25 tall to wide, 61.85%
+utilization), inside a die of 157.032 x 195.210 um, which puts the channels
+at 152.712 / 4 - 16.72 = 21.458 um. The floorplan derives the core from the
+netlist's area at each build, so a change to the RTL after the freeze would
+change the outline and reopen the floorplan and the top level's placement of
+the block.
 
 Channel width
 ~~~~~~~~~~~~~

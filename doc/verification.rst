@@ -15,7 +15,18 @@ edge and checks every output in every cycle against the reference model
 computes every operation in every format, and orders loads against issues as
 the interface document states. It learns the issue cycle of each instruction
 from ``sts_issue``. A separate top (``tb/viu_model_check.sv``) holds the model
-to hand-worked vectors in ``tests/cases/model_vectors.txt``.
+to hand-worked vectors in ``tests/cases/interface_vectors.txt``.
+
+The testbench also judges the issue priority between the harts. For every
+cycle it works out, from the queues, the scoreboard, the passes and the load
+reservations, which hart could start an instruction by every rule but the
+priority. In a conflict exactly one hart must start, hart 0 wins the first one
+after reset, and no hart loses two conflicts in a row. Outside a conflict a
+hart that could start must start. A load reservation in the first or second
+read cycle of a pair that writes a vector register hides when the pair's first
+read was taken, so such a cycle is left unjudged and the priority is taken as
+unknown until the next conflict. Each run prints how many conflicts it judged
+and how many cycles it left unjudged.
 
 .. list-table::
    :header-rows: 1
@@ -49,18 +60,93 @@ to hand-worked vectors in ``tests/cases/model_vectors.txt``.
      - store latency of exactly five cycles, split and full width, two stores
        in one cycle
    * - ``fullwidth``
-     - full-width priority and turn-taking
+     - the issue priority between full-width and half-width instructions,
+       passes and pairs
+   * - ``overtake``
+     - a ``VMUL`` to v5 of hart 0, half and full width in 32x16 and 64x8,
+       against a load of v5 transferring from two cycles before to three
+       after pass 0, and against loads of v7 and of hart 1's v5, which only
+       delay its passes
+   * - ``bursts``
+     - three, seven and twenty loads in consecutive cycles, each read in the
+       cycle after its transfer, and reads of loads one to six cycles old
+       while loads arrive in every cycle, with two entries holding one
+       register
+   * - ``pairs``
+     - same-parity pairs of one register and of two (``VADD``, ``VSUB``,
+       ``VMUL``) against a load of either source from eight cycles before to
+       two after the first read, with the second read withheld for one and
+       for two cycles
+   * - ``priority``
+     - the first conflict after reset, a half-width store against a stream
+       of full-width instructions of the other hart, two full-width streams,
+       a full-width ``NOP`` and multiply in a conflict, and a priority kept
+       through starts without a conflict
+   * - ``enables``
+     - an instruction beside a packet that disables its hart, both slots of
+       a beat writing the enables, and drops in the beat after
+
+The sign-off command takes at most twelve runs, so a run can name several
+tests (``+test=loads,bursts``), which run in turn with a reset between them.
+Sign-off and ``tests/run_bench.sh`` take ten runs: ``workload``, ``random``
+with seeds 1 and 2, ``loads,bursts``, ``multiply,overtake,pairs``,
+``config,enables``, ``reset``, ``spans``, ``stores`` and
+``fullwidth,priority``.
 
 The four-state runs of the bench (``tests/run_bench.sh --four-state``) also
 evaluate the assertion in each bank that a lane write and a load write never
 meet on one write port.
+
+The five runs from ``overtake`` to ``enables`` cover the issue priority, the
+seven load buffer entries and the ordering of multiply passes against loads.
+Their loads that fill the registers are spaced six cycles apart, so the loads
+of the case itself are the only ones close together. Each of their checks was
+seen to fail on a bad design:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Fails on
+     - First failure
+   * - ``overtake``
+     - the RTL before the new issue rules, and a copy that keeps the writes
+       of overtaken passes
+     - a store of v5 held back by the scoreboard entry of a pass that
+       writes nothing, then half of v5 holding the product
+   * - ``bursts``
+     - the RTL before the new issue rules, a copy with five entries in turn,
+       and a copy in which two entries match one register
+     - ``ld_ready`` low in the third load of a burst (load latency 12 over
+       the run), and wrong data forwarded from an entry
+   * - ``pairs``
+     - a copy whose second read ignores a load of ``vs1`` in the first read
+       cycle
+     - wrong store data of the pair's destination
+   * - ``priority``
+     - the RTL before the new issue rules, and a copy that passes the
+       priority on every full-width start
+     - hart 1's full-width add issued ahead of hart 0's half-width add in
+       the first conflict after reset
+   * - ``enables``
+     - a copy in which hart 0's packet wins, and one that checks hart 1's
+       slot against the enables after hart 0's packet
+     - ``sts_hart_en`` or ``sts_error`` against the expected value
+
+On the RTL before the new issue rules the ten earlier runs failed as well,
+first on ``ld_ready`` low while the registers were filled. There ``pairs``
+failed only on ``ld_ready`` low in its two loads in consecutive cycles, and
+``enables`` passed.
 
 Figures
 -------
 
 The figures below come from the sign-off command's bench check on commit
 94ac8e1 (run ``build/signoff/bench_try2``), and every later bench run has
-repeated them.
+repeated them. The fifteen separate runs on commit c3e21c0, with the RTL of
+the new issue rules, gave the same figures in the cycle-based and in the
+four-state simulator, with a load latency of 1 in every run, ``bursts``
+included, and so did the ten grouped runs.
 
 .. list-table::
    :header-rows: 1
@@ -95,7 +181,15 @@ on commit a46f7ff (``build/signoff/full2``) the check drew again and caught
 28 of 30 over all modules (one more proved equivalent) and 20 of 20 in
 control logic; coverage there was again 427 of 427 lines and 260 of 260
 branches. Its two survivors, the first two rows below, had survived before.
-Over both draws four survivors remain, and no sequence of inputs makes an
+On the RTL of commit e99031d, the whole sign-off run on commit 56722e9
+(``build/signoff/full5``, ten grouped runs) measured 424 of 424 lines and 248
+of 248 branches, and caught 28 of 30 mutants over all modules (one more proved
+equivalent) and 20 of 20 in control logic, with the same two survivors. Three
+mutants of the new load buffer and pass logic, run by hand on copies of the
+RTL, survived the first version of the new runs and led to the stronger
+``bursts``, ``overtake`` and ``pairs`` cases listed above; no script in the
+repository replays them.
+Over all draws four survivors remain, and no sequence of inputs makes an
 output of the block differ for any of them:
 
 .. list-table::
@@ -147,21 +241,41 @@ Unit tests and checks
      - each chain's length and polarity traced in the netlist, and a shift of
        all sixteen chains at 100 MHz with every scan output bit checked
      - two swapped SI pins, an SI on its own flop's data net, and one SE tied
-       low
+       low; each must fail its own chain alone, and the moved SI also the
+       chain of the flop that drives that data net, whose scan path it forks
    * - ``make equiv``, ``make equiv-placed``
      - the synthesized and the placed, scan-stitched netlists equal the RTL,
        in mode ``func`` with ``scan_en`` held low
-     - a netlist copy with one XOR turned into an XNOR
+     - a netlist copy with one XOR turned into an XNOR, which must end in a
+       proved difference; that run starts both designs from the reset, since
+       with every power-up state allowed the fault on the netlist of commit
+       e99031d ended with no answer
+   * - ``make check-write-reset``
+     - in the synthesized netlist, the synchronized reset reaches no
+       register that drives a macro's write address, data or mask pins, and
+       does reach each macro's write enable register
+     - a copy of the RTL whose write address registers take the reset
+       (``tests/cases/write_address_reset.patch``), synthesized and checked
+       by ``make check-write-reset-fault``
 
 What is not verified
 --------------------
 
 The bench does not check ``scan_out`` and never raises ``scan_en``, so the
 statements about scan apply to the scan shift test alone. Capture through the
-chains is not tested. Issue timing in random traffic is checked for never
-issuing too early; exact issue cycles are checked in the directed cases only.
+chains is not tested. Issue timing is checked in every cycle but those that the
+priority check leaves unjudged (52 and 57 cycles in the two ``random`` runs, 81
+in ``pairs`` and 3 in ``reset`` in the cycle-based runs on commit c3e21c0).
+Exact issue cycles of given instructions are checked in the directed cases
+only. The two simulators evaluate the arguments of one stimulus call in
+different orders, so the four-state runs of random traffic drive other stimulus
+than the cycle-based runs with the same seed.
 The equivalence check compares registers freely rather than one to one, so
-reset behaviour rests on the bench and the four-state reset check. In four
+reset behaviour rests on the bench and the four-state reset check. A reset
+that reaches some flops before an edge and others after it is not simulated,
+since every simulation resets all flops at one edge. The write port's part of
+it rests on ``make check-write-reset``, which reads the netlist's structure
+and does not time the asserting edge. In four
 states, an unknown clock-gate enable at power-up still clocks the gated flops,
 so the power-up phase of the reset check alone cannot show a gate that ignores
 the reset. The second phase, a reset of an idle pipeline, shows it.

@@ -99,3 +99,33 @@ file named in the last column.
      - 0
      - 13,951
      - ``007_final_signoff.rst``
+   * - seven load buffer entries, wider outline, M7 at 10.6 um
+     - 5545cad
+     - sign-off, drop failed
+     - +49.6 (sign-off, SS)
+     - 0
+     - +5.8 (sign-off, FF)
+     - 72 tracks at global route
+     - 0
+     - 15,844
+     - ``008_review_cases.rst``
+   * - M7 pitch fitted to the core, 10.7 um
+     - 25637b7
+     - power and drop
+     - +34.7 (flow, SS)
+     - 0
+     - +8.0 (flow, FF)
+     - 52 tracks at global route
+     - 0
+     - not recorded
+     - ``008_review_cases.rst``
+   * - M7 at 5.3 um, whole sign-off
+     - 56722e9
+     - sign-off, SIGNOFF PASS
+     - +19.8 (sign-off, SS)
+     - 0
+     - +6.0 (sign-off, FF)
+     - 29 tracks at global route
+     - 0
+     - 15,818
+     - ``008_review_cases.rst``

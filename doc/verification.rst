@@ -265,7 +265,8 @@ The bench does not check ``scan_out`` and never raises ``scan_en``, so the
 statements about scan apply to the scan shift test alone. Capture through the
 chains is not tested. Issue timing is checked in every cycle but those that the
 priority check leaves unjudged (52 and 57 cycles in the two ``random`` runs, 81
-in ``pairs`` and 3 in ``reset`` in the cycle-based runs on commit c3e21c0).
+in the ``multiply,overtake,pairs`` run and 3 in ``reset``, in the cycle-based
+runs of ``tests/run_bench.sh`` on commit 5545cad).
 Exact issue cycles of given instructions are checked in the directed cases
 only. The two simulators evaluate the arguments of one stimulus call in
 different orders, so the four-state runs of random traffic drive other stimulus

@@ -196,6 +196,20 @@ check-write-reset-fault: $(RESULTS_DIR)/0_setup.done
 		echo "check_write_reset: planted fault caught"; \
 	fi
 
+# Mutants of the review-case fixes, each caught by its directed bench run,
+# and the same check on a comment-only patch, which it has to report missed
+.PHONY: review-mutants review-mutants-fault
+
+review-mutants:
+	tests/run_review_mutants.sh tests/cases/review_mutants.txt
+
+review-mutants-fault:
+	@if tests/run_review_mutants.sh tests/cases/review_mutants_fault.txt; then \
+		echo "review_mutants: the comment-only patch was counted as caught"; exit 1; \
+	else \
+		echo "review_mutants: comment-only patch reported missed"; \
+	fi
+
 # Netlists of the layout databases and the scan shift check
 NETLIST_DIR := build/scan_shift
 NETLIST ?= $(NETLIST_DIR)/4_3_place.v

@@ -187,8 +187,10 @@ of 248 branches, and caught 28 of 30 mutants over all modules (one more proved
 equivalent) and 20 of 20 in control logic, with the same two survivors. Three
 mutants of the new load buffer and pass logic, run by hand on copies of the
 RTL, survived the first version of the new runs and led to the stronger
-``bursts``, ``overtake`` and ``pairs`` cases listed above; no script in the
-repository replays them.
+``bursts``, ``overtake`` and ``pairs`` cases listed above. Those three were
+not kept. ``make review-mutants`` replays six mutants written afterwards, each
+undoing one review-case fix, and each is caught by its directed run (see the
+table below).
 Over all draws four survivors remain, and no sequence of inputs makes an
 output of the block differ for any of them:
 
@@ -250,6 +252,14 @@ Unit tests and checks
        proved difference; that run starts both designs from the reset, since
        with every power-up state allowed the fault on the netlist of commit
        e99031d ended with no answer
+   * - ``make review-mutants``
+     - each patch in ``tests/cases/review_mutants/`` undoes one fix of R18
+       to R23 in a copy of the RTL, and the directed bench case named in
+       ``tests/cases/review_mutants.txt`` ends in ``BENCH FAIL`` on that
+       copy: 6 of 6 caught on the RTL of commit e99031d (``overtake``, ``bursts`` twice,
+       ``pairs``, ``priority``, ``enables``)
+     - a patch that changes only a comment, which ``make
+       review-mutants-fault`` requires to be reported missed
    * - ``make check-write-reset``
      - in the synthesized netlist, the synchronized reset reaches no
        register that drives a macro's write address, data or mask pins, and

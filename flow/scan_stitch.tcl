@@ -1,4 +1,4 @@
-# Scan stitch by location
+# Scan stitch by location and clock net
 
 set input_db 4_1_global_place.odb
 source flow/load.tcl
@@ -29,29 +29,78 @@ proc output_net {block iterm} {
     return $net
 }
 
-# Collect the scan flops with their places
+# Collect the scan flops with their places and clock nets. The clock net
+# before the tree is the clock itself or one clock gate's output.
 set flops {}
+set clock_nets {}
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
     lassign [$inst getLocation] x y
-    lappend flops [list $inst $x $y]
+    set clock_net [[[$inst findITerm CLK] getNet] getName]
+    lappend flops [list $inst $x $y $clock_net]
+    dict incr clock_nets $clock_net
 }
 set count [llength $flops]
 if {$count < $scan_chains} { error "scan stitch: $count scan flops for $scan_chains chains" }
+set rank {}
+set index 0
+foreach clock_net [lsort [dict keys $clock_nets]] {
+    dict set rank $clock_net $index
+    incr index
+}
 
-# Order them along a serpentine of horizontal bands, two chains to a band
+# Order them along a serpentine of horizontal bands, two chains to a band.
+# Each band is cut into tiles. Within a tile the flops of one clock net
+# follow each other, so that a shift path leaves a gated branch of the
+# tree only once a tile: a path between two branches needs hold buffers
+# about half the time, and one within a branch almost never.
 set die [$block getDieArea]
+set dbu [$block getDbUnitsPerMicron]
+set tile_width [expr {int($scan_tile_width * $dbu)}]
 set bands [expr {$scan_chains / 2}]
 set band_height [expr {double([$die dy]) / $bands}]
+set tiles [expr {([$die dx] + $tile_width - 1) / $tile_width}]
 set ordered {}
+set changes 0
 for {set band 0} {$band < $bands} {incr band} {
-    set members {}
+    set keyed {}
     foreach flop $flops {
-        if {min(int(([lindex $flop 2] - [$die yMin]) / $band_height), $bands - 1) == $band} { lappend members $flop }
+        lassign $flop inst x y clock_net
+        if {min(int(($y - [$die yMin]) / $band_height), $bands - 1) != $band} continue
+        set tile [expr {min(($x - [$die xMin]) / $tile_width, $tiles - 1)}]
+        # tiles run east in even bands and west in odd ones
+        set tile_key [expr {$band % 2 ? $tiles - 1 - $tile : $tile}]
+        # clock nets alternate their order from tile to tile, so a net that
+        # ends one tile can start the next
+        set net_key [dict get $rank $clock_net]
+        if {$tile_key % 2} { set net_key [expr {-$net_key}] }
+        lappend keyed [list $tile_key $net_key $y $x $flop]
     }
-    set direction [expr {$band % 2 ? "-decreasing" : "-increasing"}]
-    lappend ordered {*}[lsort -integer $direction -index 1 $members]
+    # Within a net, flops run along y, alternating from net to net; the
+    # sorts are stable, so the last one decides first
+    set keyed [lsort -integer -increasing -index 3 $keyed]
+    set keyed [lsort -integer -increasing -index 2 $keyed]
+    set keyed [lsort -integer -increasing -index 1 $keyed]
+    set keyed [lsort -integer -increasing -index 0 $keyed]
+    set run {}
+    set previous_group ""
+    set flip 0
+    foreach entry $keyed {
+        set group [lrange $entry 0 1]
+        if {$group ne $previous_group && $run ne {}} {
+            if {$flip} { set run [lreverse $run] }
+            lappend ordered {*}$run
+            set run {}
+            set flip [expr {!$flip}]
+            incr changes
+        }
+        set previous_group $group
+        lappend run [lindex $entry 4]
+    }
+    if {$flip} { set run [lreverse $run] }
+    lappend ordered {*}$run
 }
+puts "scan stitch: [dict size $clock_nets] clock nets, [expr {$tiles * $bands}] tiles, $changes changes of tile or clock net along the order"
 
 # Cut the order into chains that differ by one flop at most
 set scan_en [port_net $block scan_en]

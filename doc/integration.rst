@@ -173,8 +173,8 @@ high, and every scan flop shifts. The outputs then toggle whatever ``rst_n``
 holds, including ``bnd_ready``, ``ld_ready`` and ``st_valid``, so the
 neighbours must be in test mode or ignore the block's ports during shift.
 
-The block has sixteen chains from ``scan_in`` to ``scan_out``, of about 780
-flops each. The chain cells have only an inverting output, so a chain of odd
+The block has sixteen chains from ``scan_in`` to ``scan_out``, of 1,034 and
+1,035 flops (16,553 scan flops in all, ``make check-final``). The chain cells have only an inverting output, so a chain of odd
 length inverts its data. The routed netlist gives the length and polarity of
 each chain.
 
@@ -247,10 +247,12 @@ Open items
 ----------
 
 The block is routed to GDS and signed off: the whole sign-off run on commit
-56722e9, in both modes at every corner, ends in SIGNOFF PASS. That commit
-has seven load buffer entries, so the outline, the pins' positions along the
-edges and the bump feed differ from the views of commit a46f7ff, and a top
-level placed with those views must take the new ones. Figures that
+416a4a9, in both modes at every corner, ends in SIGNOFF PASS. The design has
+seven load buffer entries since commit e99031d, so the outline, the pins'
+positions along the edges and the bump feed differ from the views of commit
+a46f7ff, and a top level placed with those views must take the new ones.
+Commit 416a4a9 changed only the order of the scan chains and what follows
+from it in the layout; its Liberty views replace those of earlier commits. Figures that
 rest on the timing view of the register macro stay estimates, because that
 view is typical only.
 

@@ -344,9 +344,17 @@ cells. SDFH has only a QN output, so a chain inverts its data when its length
 is odd. The scan shift test takes each chain's polarity from the netlist
 rather than assuming one.
 
-The sixteen chains are stitched by location after the first global placement
-and balanced to within one flop. With about 12,500 flops a chain holds about
-780, and lengths of both parities occur. ``scan_en`` drives the scan enable
+The sixteen chains are stitched after the first global placement and
+balanced to within one flop. The order runs as a serpentine through eight
+horizontal bands, two chains to a band, and each band is cut into tiles 10 um
+wide. Within a tile the flops of one clock net, the clock itself or one clock
+gate's output, follow each other along y. A shift path between two gated
+branches of the tree then occurs about once a tile and clock net, and such a
+path is the one that needs hold buffers at FF: on the first layout at full
+size, stitched by location alone, about half of the 10,800 shift paths
+between branches needed them, against one in a hundred of the paths within
+a branch (``runs/009_scan_order.rst``). With 16,553 scan flops a chain
+holds 1,034 or 1,035, and lengths of both parities occur. ``scan_en`` drives the scan enable
 of the flops and the test enable of the clock gates through its own buffer
 tree. In mode ``shift`` the clock runs at 100 MHz with ``scan_en`` high, and
 one chain load takes about 7.8 us.

@@ -184,7 +184,9 @@ branches. Its two survivors, the first two rows below, had survived before.
 On the RTL of commit e99031d, the whole sign-off run on commit 56722e9
 (``build/signoff/full5``, ten grouped runs) measured 424 of 424 lines and 248
 of 248 branches, and caught 28 of 30 mutants over all modules (one more proved
-equivalent) and 20 of 20 in control logic, with the same two survivors. Three
+equivalent) and 20 of 20 in control logic, with the same two survivors.
+The whole sign-off run on commit 416a4a9 (``build/signoff/full6``), whose
+RTL and bench are the same, gave the same coverage and mutant figures. Three
 mutants of the new load buffer and pass logic, run by hand on copies of the
 RTL, survived the first version of the new runs and led to the stronger
 ``bursts``, ``overtake`` and ``pairs`` cases listed above. Those three were

@@ -129,3 +129,13 @@ file named in the last column.
      - 0
      - 15,818
      - ``008_review_cases.rst``
+   * - scan order by clock net within 10 um tiles, whole sign-off
+     - 416a4a9
+     - sign-off, SIGNOFF PASS
+     - +53.1 (sign-off, SS)
+     - 0
+     - +6.7 (sign-off, FF)
+     - 20 tracks at global route
+     - 0
+     - 15,513
+     - ``009_scan_order.rst``

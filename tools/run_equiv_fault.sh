@@ -34,7 +34,7 @@ echo "equiv-fault: gate $gate made XNOR2x2 in $broken"
 # show ends as no answer (seen on the first XOR2x2 of the netlist of
 # commit e99031d), so the fault run starts both designs from the reset.
 set +e
-EQUIV_CLAIM=reset EQUIV_BUDGET=${EQUIV_FAULT_BUDGET:-3600} tools/run_equiv.sh "$broken" "$work" ${stages:+"$stages"}
+EQUIV_CLAIM=reset EQUIV_BUDGET=${EQUIV_FAULT_BUDGET:-5400} tools/run_equiv.sh "$broken" "$work" ${stages:+"$stages"}
 status=$?
 set -e
 

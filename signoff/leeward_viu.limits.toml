@@ -77,3 +77,9 @@ max = 5
 [[goal]]
 figure = "bench_max_load_latency_cycles"
 max = 4
+
+# Outline fixed at RTL freeze: core 152.712 x 190.890 um (1.25 times as tall as wide, 62% starting utilization), die 157.032 x 195.210 um
+[[goal]]
+figure = "die_area_um2"
+min = 30650
+max = 30660

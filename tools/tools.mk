@@ -22,3 +22,8 @@ EQUIV = eqcheck --config
 # Pictures of a layout, and the GDS merge
 VIEWER = openroad -exit -no_splash -threads $(THREADS)
 GDS_MERGE = klayout -zz -r
+
+# Hooks for the router's own commands, sourced by the layout scripts
+export SETUP_REPAIR_HOOK := tools/hooks/setup_repair.tcl
+export WIRING_CHECK_HOOK := tools/hooks/wiring_check.tcl
+export ROUTED_REPAIR_HOOK := tools/hooks/routed_repair.tcl

@@ -1,0 +1,4 @@
+# Wiring check
+
+# Count opens, dead ends, rings and joints by metal alone
+set wiring_faults [check_wiring]

@@ -84,11 +84,12 @@ LOAD_CORNERS := flow/load_corners.tcl flow/settings/synthesis.tcl flow/stage_rep
 CLOCK_SETTINGS := flow/settings/clock_tree.tcl flow/settings/floorplan.tcl flow/settings/placement.tcl
 ROUTE_SETTINGS := flow/settings/routing.tcl flow/settings/clock_tree.tcl flow/settings/floorplan.tcl
 
-.PHONY: clock-tree global-route detail-route finish gds
+.PHONY: clock-tree global-route detail-route eco finish gds
 
 clock-tree: $(RESULTS_DIR)/5_1_clock_tree.odb
 global-route: $(RESULTS_DIR)/5_2_global_route.odb
 detail-route: $(RESULTS_DIR)/5_3_detail_route.odb
+eco: $(RESULTS_DIR)/5_4_eco.odb
 finish: $(RESULTS_DIR)/6_final.odb
 gds: $(RESULTS_DIR)/6_final.gds
 
@@ -101,10 +102,14 @@ $(RESULTS_DIR)/5_2_global_route.odb: $(RESULTS_DIR)/5_1_clock_tree.odb \
 	$(call run_stage,5_2_global_route,$(PNR) flow/global_route.tcl)
 
 $(RESULTS_DIR)/5_3_detail_route.odb: $(RESULTS_DIR)/5_2_global_route.odb \
-		$(call stamps,flow/detail_route.tcl $(ROUTE_SETTINGS) $(LOAD_CORNERS) $(CONSTRAINTS))
+		$(call stamps,flow/detail_route.tcl $(ROUTE_SETTINGS) $(LOAD_CORNERS) $(CONSTRAINTS) $(WIRING_CHECK_HOOK))
 	$(call run_stage,5_3_detail_route,$(PNR) flow/detail_route.tcl)
 
-$(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/6_final.v &: $(RESULTS_DIR)/5_3_detail_route.odb \
+$(RESULTS_DIR)/5_4_eco.odb: $(RESULTS_DIR)/5_3_detail_route.odb \
+		$(call stamps,flow/eco.tcl $(ROUTE_SETTINGS) $(LOAD_CORNERS) $(CONSTRAINTS) $(WIRING_CHECK_HOOK) $(ROUTED_REPAIR_HOOK))
+	$(call run_stage,5_4_eco,$(PNR) flow/eco.tcl)
+
+$(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/6_final.v &: $(RESULTS_DIR)/5_4_eco.odb \
 		$(call stamps,flow/finish.tcl $(ROUTE_SETTINGS) $(LOAD_CORNERS) $(CONSTRAINTS))
 	$(call run_stage,6_finish,$(PNR) flow/finish.tcl)
 
@@ -195,6 +200,24 @@ check-write-reset-fault: $(RESULTS_DIR)/0_setup.done
 	else \
 		echo "check_write_reset: planted fault caught"; \
 	fi
+
+# Floorplan of a netlist grown by 2,000 flops, which has to stop at the
+# utilization bound of the frozen core
+OUTLINE_FAULT := build/outline_fault
+
+.PHONY: check-outline-fault
+
+check-outline-fault: $(RESULTS_DIR)/1_synth.v
+	rm -rf $(OUTLINE_FAULT)
+	mkdir -p $(OUTLINE_FAULT)/results $(OUTLINE_FAULT)/reports
+	awk -v count=2000 -f tests/grow_netlist.awk $< > $(OUTLINE_FAULT)/results/1_synth.v
+	@if RESULTS_DIR=$(OUTLINE_FAULT)/results REPORTS_DIR=$(OUTLINE_FAULT)/reports \
+			$(PNR) flow/floorplan.tcl > $(OUTLINE_FAULT)/floorplan.log 2>&1; then \
+		echo "floorplan: the grown netlist was not stopped"; exit 1; \
+	fi
+	@grep "floorplan: utilization" $(OUTLINE_FAULT)/floorplan.log || \
+		{ echo "floorplan: the grown netlist stopped for another reason, see $(OUTLINE_FAULT)/floorplan.log"; exit 1; }
+	@echo "floorplan: grown netlist stopped at the bound"
 
 # Mutants of the review-case fixes, each caught by its directed bench run,
 # and the same check on a comment-only patch, which it has to report missed

@@ -19,8 +19,8 @@ detailed_route -output_drc $reports_dir/detail_route_drc.rpt -droute_time_limit 
 detailed_route -check_only -output_drc $reports_dir/detail_route_drc.rpt
 set markers [count_route_violations $reports_dir/detail_route_drc.rpt]
 set antennas [check_antennas -report_file $reports_dir/detail_route_antennas.rpt]
-set faults [check_wiring]
-puts "detail route: $markers violations, $antennas antenna violations, $faults wiring faults"
-if {$markers || $antennas || $faults} { error "detail route: the route did not close" }
+source $::env(WIRING_CHECK_HOOK)
+puts "detail route: $markers violations, $antennas antenna violations, $wiring_faults wiring faults"
+if {$markers || $antennas || $wiring_faults} { error "detail route: the route did not close" }
 
 write_db $results_dir/5_3_detail_route.odb

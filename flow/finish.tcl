@@ -1,6 +1,6 @@
-# Final repair, fill and timing
+# Fill, views and final timing
 
-set input_db 5_3_detail_route.odb
+set input_db 5_4_eco.odb
 source flow/load_corners.tcl
 source flow/settings/floorplan.tcl
 source flow/settings/clock_tree.tcl
@@ -11,16 +11,6 @@ read_sdc $clock_mode_constraints
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set rules $platform_dir/rcx_patterns.rules
-
-# Repair hold and setup on extracted wires, routing each round's changes
-unset_dont_use $hold_cells
-repair_routed_timing -rounds $repair_rounds -hold_margin $route_hold_margin \
-    -extract_args [list -ext_model_file $rules] \
-    -route_args [list -droute_time_limit $route_seconds -top_routing_layer $top_signal_layer]
-detailed_route -check_only -output_drc $reports_dir/finish_drc.rpt
-set markers [count_route_violations $reports_dir/finish_drc.rpt]
-set antennas [check_antennas -report_file $reports_dir/finish_antennas.rpt]
-puts "finish: $markers router violations, $antennas antenna violations"
 
 # Fill every row, taps kept
 # Plain fillers only: decap cells placed after routing can break spacing to wires.
@@ -41,4 +31,7 @@ write_verilog -remove_cells $physical $results_dir/6_final.v
 # Report setup at ss and hold at ff on extracted wires
 extract_parasitics -ext_model_file $rules
 write_spef $results_dir/6_final.spef
+foreach corner {ss ff} {
+    read_spef -corner $corner $results_dir/6_final.spef
+}
 report_stage_timing final

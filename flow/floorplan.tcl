@@ -29,16 +29,27 @@ foreach inst [$block getInsts] {
 }
 puts [format "floorplan: cells %.1f um2, macros %.1f um2" $cell_area $macro_area]
 
-# Size the core, with every macro column starting on a site
+# Check the frozen core against the site grid and the macro columns
 set site [[lindex [$db getLibs] 0] findSite $site_name]
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 set column_step [expr {$macro_columns * $site_width}]
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set width [expr {ceil(sqrt($core_area / $aspect_ratio) / $column_step) * $column_step}]
-set height [expr {round($aspect_ratio * $width / $row_height) * $row_height}]
-puts [format "floorplan: core %.3f x %.3f um, utilization %.2f%%" $width $height \
-    [expr {100 * ($cell_area + $macro_area) / ($width * $height)}]]
+set width $core_width
+set height $core_height
+set columns [expr {$width / $column_step}]
+set rows [expr {$height / $row_height}]
+if {abs($columns - round($columns)) > 1e-6 || abs($rows - round($rows)) > 1e-6} {
+    error "floorplan: core $width x $height um is not a whole number of macro column steps and rows"
+}
+
+# Stop on a netlist that no longer fits the frozen core
+set utilization [expr {($cell_area + $macro_area) / ($width * $height)}]
+puts [format "floorplan: core %.3f x %.3f um, utilization %.2f%%, bound %.2f%%" $width $height \
+    [expr {100 * $utilization}] [expr {100 * $utilization_limit}]]
+if {$utilization > $utilization_limit} {
+    error [format "floorplan: utilization %.2f%% is above the bound of %.2f%% for the frozen core" \
+        [expr {100 * $utilization}] [expr {100 * $utilization_limit}]]
+}
 
 # Make the die, rows and tracks
 set left $core_margin

@@ -50,9 +50,16 @@ set height [expr {$top - $bottom}]
 set middle [expr {($bottom + $top) / 2}]
 puts "check: [$block getName], core [format %.3f $width] x [format %.3f $height] um"
 
-# Check the aspect ratio
-set aspect [expr {$height / $width}]
-item aspect [near $aspect $aspect_ratio 0.005] [format "%.4f, target %.2f" $aspect $aspect_ratio]
+# Check the frozen outline
+item core [expr {[near $width $core_width 0.0005] && [near $height $core_height 0.0005]}] \
+    [format "%.3f x %.3f um, frozen %.3f x %.3f um" $width $height $core_width $core_height]
+set die_width [microns [expr {[$die xMax] - [$die xMin]}]]
+set die_height [microns [expr {[$die yMax] - [$die yMin]}]]
+set die_target_width [expr {$core_width + 2 * $core_margin}]
+set die_target_height [expr {$core_height + 2 * $core_margin}]
+item die [expr {[near $die_width $die_target_width 0.0005] && [near $die_height $die_target_height 0.0005]}] \
+    [format "%.3f x %.3f um (%.1f um2), frozen %.3f x %.3f um" $die_width $die_height \
+        [expr {$die_width * $die_height}] $die_target_width $die_target_height]
 
 # Size the synthesized netlist as the floorplan did, each flop at its scan twin
 set netlist_area -1
@@ -85,9 +92,9 @@ set core_area [expr {$width * $height}]
 set netlist_utilization [expr {$netlist_area / $core_area}]
 set placed_utilization [expr {$placed_area / $core_area}]
 if {$netlist_area > 0} {
-    item utilization [near $netlist_utilization $utilization 0.01] \
-        [format "netlist with scan %.1f%%, target %.0f%%, placed %.1f%%" \
-            [expr {100 * $netlist_utilization}] [expr {100 * $utilization}] [expr {100 * $placed_utilization}]]
+    item utilization [expr {$netlist_utilization <= $utilization_limit}] \
+        [format "netlist with scan %.2f%%, bound %.0f%%, placed %.1f%%" \
+            [expr {100 * $netlist_utilization}] [expr {100 * $utilization_limit}] [expr {100 * $placed_utilization}]]
 } else {
     item utilization 0 "no readable netlist at $::env(CHECK_NETLIST)"
 }

@@ -1,7 +1,9 @@
 # Floorplan settings
 
-set utilization 0.62
-set aspect_ratio 1.25
+# Core frozen at RTL freeze, and the netlist utilization that it routes at
+set core_width 152.712
+set core_height 190.890
+set utilization_limit 0.63
 
 # Start the core on a row that is also an M4 track, so that the south macros' pins lie on tracks
 set core_margin 2.16

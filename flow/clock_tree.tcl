@@ -114,7 +114,8 @@ report_clock_skew -digits 1
 
 # Repair setup, then hold with the delay cells freed
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+source $::env(SETUP_REPAIR_HOOK)
+repair_timing -setup -setup_margin $setup_margin {*}$setup_repair_options
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -61,7 +61,8 @@ report_stage_timing global_route_first
 # Repair setup and hold on the routes, then route what changed
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $route_setup_margin
+source $::env(SETUP_REPAIR_HOOK)
+repair_timing -setup -setup_margin $route_setup_margin {*}$setup_repair_options
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement

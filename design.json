@@ -52,7 +52,7 @@
       "+test=reset",
       "+test=spans",
       "+test=stores",
-      "+test=fullwidth,priority"
+      "+test=fullwidth,priority,withheld"
     ]
   },
   "spec": "doc/interface.rst",

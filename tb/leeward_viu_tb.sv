@@ -9,6 +9,7 @@ module leeward_viu_tb;
   localparam int MUL_LANES       = 16;
   localparam int WATCHDOG_CYCLES = 40000;
   localparam int NO_CYCLE        = -1000000;
+  localparam int PAIR_UNPLACED   = -999999;
 
   // ports
   logic         clk;
@@ -63,6 +64,8 @@ module leeward_viu_tb;
     int          not_before;
     int          delay0;
     int          delay1;
+    int          other0;
+    int          other1;
     int          load_index;
     int          load_offset;
     int          second_index;
@@ -79,6 +82,7 @@ module leeward_viu_tb;
     int     avail;
     int     issue;
     int     expect_issue;
+    int     expect_other;
     int     segment;
   } entry_t;
 
@@ -110,6 +114,8 @@ module leeward_viu_tb;
     bit full [2];
     bit started [2];
     bit pair_head [2];
+    bit hidden [2];
+    bit withheld [2];
     bit busy [2];
     bit busy_full [2];
     int op [2];
@@ -186,14 +192,17 @@ module leeward_viu_tb;
       return slot;
     endfunction
 
-    // queue the stimulus
+    // queue the stimulus; a slot with a delay issues that many cycles after its beat transfers, or the
+    // other delay after it where one is given
     function void send(logic [47:0] slot0, logic [47:0] slot1, int not_before = 0, int delay0 = -1, int delay1 = -1,
-                       int segment = -1);
+                       int segment = -1, int other0 = -1, int other1 = -1);
       beat_t beat;
       beat.data = {slot1, slot0};
       beat.not_before = not_before;
       beat.delay0 = delay0;
       beat.delay1 = delay1;
+      beat.other0 = other0;
+      beat.other1 = other1;
       beat.load_index = -1;
       beat.load_offset = 0;
       beat.second_index = -1;
@@ -295,6 +304,10 @@ module leeward_viu_tb;
   int           conflicts;
   int           conflicts_since_reset;
   int           unjudged;
+  int           pair_first [2];
+  int           hidden_starts;
+  int           withheld_reads;
+  int           open_cycles;
   bit           issued [2];
   bit           issued_pair [2];
   bit           issued_full [2];
@@ -406,6 +419,8 @@ module leeward_viu_tb;
     error_flag = 0;
     load_times.delete();
     arbitration.valid = 0;
+    pair_first[0] = NO_CYCLE;
+    pair_first[1] = NO_CYCLE;
     priority_known = 1;
     priority_hart = 0;
     conflicts_since_reset = 0;
@@ -472,17 +487,21 @@ module leeward_viu_tb;
       fail($sformatf("hart %0d op %0d writing v%0d issued in cycle %0d, which a load reserved", hart, ins.op,
                      ins.vd, at));
 
-    // expected issue cycle
-    if (entry.expect_issue != NO_CYCLE && at != entry.expect_issue)
+    // expected issue cycle, or either of two where the interface document leaves the choice open
+    if (entry.expect_other != NO_CYCLE) begin
+      if (at != entry.expect_issue && at != entry.expect_other)
+        fail($sformatf("hart %0d op %0d issued in cycle %0d, expected in cycle %0d or %0d", hart, ins.op, at,
+                       entry.expect_issue, entry.expect_other));
+      else
+        $display("bench: hart %0d op %0d issued in cycle %0d, where the document leaves cycles %0d and %0d open", hart,
+                 ins.op, at, entry.expect_issue, entry.expect_other);
+    end else if (entry.expect_issue != NO_CYCLE && at != entry.expect_issue) begin
       fail($sformatf("hart %0d op %0d issued in cycle %0d, expected in cycle %0d", hart, ins.op, at,
                      entry.expect_issue));
+    end
 
-    // halves
+    // halves; the first read cycle of a pair is taken when the arbitration places it
     occupy(hart, at, ins.full);
-    // A pair's first read is known to be the cycle before its issue unless a reservation there could have
-    // withheld the second read, so only that case is checked.
-    if (is_pair(ins) && !(writes_vd(ins.op) && model.reserved(at - 1, ins.vd[0])))
-      occupy(hart, at - 1, ins.full);
 
     // Take the load latency over probe loads alone, whose reader is queued by T+1. A reader behind random
     // traffic waits for that traffic, not for the load.
@@ -545,7 +564,10 @@ module leeward_viu_tb;
 
   // State of hart h in cycle C, called once the issues of C are known. A hart that started an
   // instruction, that is in a pass or a second read, or whose head could start by every rule but the
-  // priority is told apart here.
+  // priority is told apart here. The first read of a pair is its start. When a load has reserved the
+  // cycle after it, the pair cannot issue there, so its start shows only in its issue cycle: the
+  // judgement takes that start from the rules (hidden), and the pair must then issue in the first cycle
+  // after it that no load reserves, its second read being withheld until then.
   function automatic void hart_state(ref arbitration_t record, input int hart, input int at);
     entry_t entry;
     instr_t ins;
@@ -556,6 +578,11 @@ module leeward_viu_tb;
       record.op[hart] = issued_op[hart];
       record.full[hart] = issued_full[hart];
       if (issued_pair[hart]) begin
+        // the second read, after a first read that the judgement of an earlier cycle started
+        if (pair_first[hart] == NO_CYCLE)
+          fail($sformatf("hart %0d op %0d issued a pair in cycle %0d, but its first read could start in no cycle before",
+                         hart, issued_op[hart], at));
+        pair_first[hart] = NO_CYCLE;
         record.busy[hart] = 1;
         record.busy_full[hart] = issued_full[hart];
       end else begin
@@ -576,14 +603,35 @@ module leeward_viu_tb;
     if (hart_queue[hart].size() == 0)
       return;
     entry = hart_queue[hart][0];
-    if (entry.is_config || entry.avail > at || last_entry_issue[hart] >= at)
-      return;
     ins = entry.ins;
-    record.op[hart] = ins.op;
-    record.full[hart] = ins.full;
     writes = writes_vd(ins.op);
 
-    // sources, predicate and write port
+    // a pair after its first read: the second read follows unless a load reserved this cycle
+    if (pair_first[hart] != NO_CYCLE) begin
+      record.op[hart] = ins.op;
+      record.full[hart] = ins.full;
+      if (pair_first[hart] == PAIR_UNPLACED) begin
+        record.unknown = 1;
+        return;
+      end
+      if (!entry.is_config && is_pair(ins) && writes && model.reserved(at, ins.vd[0])) begin
+        record.busy[hart] = 1;
+        record.busy_full[hart] = ins.full;
+        record.withheld[hart] = 1;
+        return;
+      end
+      fail($sformatf("hart %0d op %0d: a pair whose first read started in cycle %0d did not issue in cycle %0d, which no load reserved",
+                     hart, ins.op, pair_first[hart], at));
+      pair_first[hart] = NO_CYCLE;
+      priority_known = 0;
+    end
+
+    if (entry.is_config || entry.avail > at || last_entry_issue[hart] >= at)
+      return;
+    record.op[hart] = ins.op;
+    record.full[hart] = ins.full;
+
+    // sources, predicate and write port; the first read of a pair does not take the write port
     if (reads_vs1(ins.op) && at < writer_last[hart][ins.vs1] + 6)
       return;
     if (reads_vs2(ins.op) && at < writer_last[hart][ins.vs2] + 6)
@@ -591,12 +639,8 @@ module leeward_viu_tb;
     if (writes && at < compare_last[hart][ins.pred] + 2)
       return;
     if (is_pair(ins)) begin
-      // A reservation in the first or second read cycle hides when the first read was taken.
-      if (writes && (model.reserved(at, ins.vd[0]) || model.reserved(at + 1, ins.vd[0]))) begin
-        record.unknown = 1;
-        return;
-      end
       record.pair_head[hart] = 1;
+      record.hidden[hart] = writes && model.reserved(at + 1, ins.vd[0]);
     end else if (writes && model.reserved(at, ins.vd[0])) begin
       return;
     end
@@ -606,16 +650,72 @@ module leeward_viu_tb;
   // judge one cycle against the priority rule
   function automatic void judge_arbitration(arbitration_t record);
     bit can_start [2];
+    bit open [2];
+    bit conflict;
 
+    // a hart whose pair may or may not have taken its first read (below) leaves the cycle unjudged, and
+    // the other hart's pairs are followed as far as they show
     if (record.unknown) begin
       unjudged++;
       priority_known = 0;
+      for (int h = 0; h < 2; h++)
+        if (record.pair_head[h] && record.started[h]) begin
+          pair_first[h] = record.cycle;
+          occupy(h, record.cycle, record.full[h]);
+        end else if (record.pair_head[h] && record.hidden[h]) begin
+          pair_first[h] = PAIR_UNPLACED;
+        end
       return;
     end
 
-    // conflict: the holder starts and the priority passes
-    if (record.ready[0] && record.ready[1] && (record.full[0] || record.full[1])) begin
-      int winner;
+    // The document does not say whether a half-width instruction may start while the other hart's
+    // full-width pair has its second read withheld, so such a hart is neither required nor forbidden to
+    // start (open).
+    for (int h = 0; h < 2; h++) begin
+      can_start[h] = record.ready[h] && (!record.busy[1-h] || (!record.full[h] && !record.busy_full[1-h]));
+      open[h] = record.ready[h] && !record.full[h] && record.withheld[1-h] && record.busy_full[1-h];
+      if (record.withheld[h])
+        withheld_reads++;
+    end
+    conflict = record.ready[0] && record.ready[1] && (record.full[0] || record.full[1]);
+
+    // A first read whose next cycle a load reserved is taken from the rules, and the pair's issue cycle
+    // then checks it. Where the rules leave the start open, whether the pair took its first read shows
+    // nowhere, so the cycle and those up to the pair's issue are left unjudged.
+    for (int h = 0; h < 2; h++) begin
+      if (!record.hidden[h] || record.started[h])
+        continue;
+      if (conflict && !record.hidden[1-h]) begin
+        record.started[h] = !record.started[1-h];
+      end else if (conflict && priority_known) begin
+        record.started[h] = (priority_hart == h);
+      end else if (!conflict && !open[h]) begin
+        record.started[h] = can_start[h];
+      end else begin
+        pair_first[h] = PAIR_UNPLACED;
+        unjudged++;
+        if (unjudged <= 10 && open[h])
+          $display("bench: cycle %0d unjudged: hart %0d's half-width pair (op %0d) beside hart %0d's full-width pair whose second read a load withholds, with the next cycle reserved",
+                   record.cycle, h, record.op[h], 1 - h);
+        else if (unjudged <= 10)
+          $display("bench: cycle %0d unjudged: hart %0d's pair (op %0d) in a conflict of two pairs with the next cycle reserved and the priority unknown",
+                   record.cycle, h, record.op[h]);
+        continue;
+      end
+      hidden_starts++;
+    end
+    for (int h = 0; h < 2; h++)
+      if (open[h])
+        open_cycles++;
+
+    // a full-width start waits for the other hart's passes and second reads
+    for (int h = 0; h < 2; h++)
+      if (record.started[h] && record.full[h] && record.busy[1-h])
+        fail($sformatf("hart %0d op %0d started full width in cycle %0d beside a pass or second read of hart %0d",
+                       h, record.op[h], record.cycle, 1 - h));
+
+    if (conflict) begin
+      // conflict: the holder starts and the priority passes
       conflicts++;
       conflicts_since_reset++;
       if (record.started[0] == record.started[1]) begin
@@ -623,28 +723,34 @@ module leeward_viu_tb;
                        record.started[0] ? "both harts" : "neither hart", record.cycle, record.op[0], record.op[1],
                        record.full[1], record.full[0]));
         priority_known = 0;
-        return;
+      end else begin
+        int winner;
+        winner = record.started[0] ? 0 : 1;
+        if (priority_known && winner != priority_hart) begin
+          if (conflicts_since_reset == 1)
+            fail($sformatf("hart 1 won the first conflict after reset, in cycle %0d", record.cycle));
+          else
+            fail($sformatf("hart %0d lost a second conflict in a row, in cycle %0d (ops %0d and %0d, full %b%b)",
+                           priority_hart, record.cycle, record.op[0], record.op[1], record.full[1], record.full[0]));
+        end
+        priority_hart = 1 - winner;
+        priority_known = 1;
       end
-      winner = record.started[0] ? 0 : 1;
-      if (priority_known && winner != priority_hart) begin
-        if (conflicts_since_reset == 1)
-          fail($sformatf("hart 1 won the first conflict after reset, in cycle %0d", record.cycle));
-        else
-          fail($sformatf("hart %0d lost a second conflict in a row, in cycle %0d (ops %0d and %0d, full %b%b)",
-                         priority_hart, record.cycle, record.op[0], record.op[1], record.full[1], record.full[0]));
-      end
-      priority_hart = 1 - winner;
-      priority_known = 1;
-      return;
+    end else begin
+      // otherwise every hart that could start did
+      for (int h = 0; h < 2; h++)
+        if (can_start[h] && !record.started[h])
+          fail($sformatf("hart %0d op %0d could start in cycle %0d without a conflict and did not", h, record.op[h],
+                         record.cycle));
     end
 
-    // otherwise every hart that could start did
-    for (int h = 0; h < 2; h++) begin
-      can_start[h] = record.ready[h] && (!record.busy[1-h] || (!record.full[h] && !record.busy_full[1-h]));
-      if (can_start[h] && !record.started[h])
-        fail($sformatf("hart %0d op %0d could start in cycle %0d without a conflict and did not", h, record.op[h],
-                       record.cycle));
-    end
+    // pairs that started take their second read from the next cycle on, and their first read starts
+    // their width
+    for (int h = 0; h < 2; h++)
+      if (record.pair_head[h] && record.started[h] && pair_first[h] != PAIR_UNPLACED) begin
+        pair_first[h] = record.cycle;
+        occupy(h, record.cycle, record.full[h]);
+      end
   endfunction
 
   // settle the previous cycle once its pairs are known, then record this one
@@ -679,10 +785,15 @@ module leeward_viu_tb;
       entry.issue = -1;
       entry.segment = link_beat.segment;
       entry.expect_issue = NO_CYCLE;
+      entry.expect_other = NO_CYCLE;
       if (h == 0 && link_beat.delay0 >= 0)
         entry.expect_issue = link_transfer + link_beat.delay0;
       if (h == 1 && link_beat.delay1 >= 0)
         entry.expect_issue = link_transfer + link_beat.delay1;
+      if (h == 0 && link_beat.delay0 >= 0 && link_beat.other0 >= 0)
+        entry.expect_other = link_transfer + link_beat.other0;
+      if (h == 1 && link_beat.delay1 >= 0 && link_beat.other1 >= 0)
+        entry.expect_other = link_transfer + link_beat.other1;
       entry.ins = slot[45:0];
       if (slot[46]) begin
         if (slot[45:44] == 2'd3) begin
@@ -2206,6 +2317,115 @@ module leeward_viu_tb;
     settle();
   endtask
 
+  // Same-parity pairs whose second read a load withholds, against the other hart. A load that transfers in
+  // cycle T reserves T+1 for its parity, so a pair that writes that parity and takes its first read in T
+  // issues in the first later cycle that no load reserves, its second read pending until then. Every pair
+  // here writes an even register, the loads go to even registers of hart 1 that nothing here reads, and
+  // delays count from each beat's transfer.
+  task automatic withheld_pair(int hart, bit full, int loads, int vd);
+    logic [47:0] pair;
+    logic [47:0] rival;
+    settle();
+    pair = stim.slot_ins(OP_VSUB, full, vd, 2, 4, 0, 0);
+    // A half-width pair holds a full-width rival off until after its issue cycle. Whether a half-width
+    // rival may start while a full-width pair's second read is withheld, the interface document does not
+    // say: it starts in the first withheld cycle or after the pair's issue cycle.
+    rival = stim.slot_ins(OP_VADD, !full, vd + 1, 1, 2, 0, 0);
+    if (hart == 0)
+      stim.send(pair, EMPTY, 0, 3 + loads, -1);
+    else
+      stim.send(EMPTY, pair, 0, -1, 3 + loads);
+    stim.attach_load(1, 60, stim.random512(), 2, 0);
+    if (loads == 2)
+      stim.attach_load(1, 62, stim.random512(), 3, 0);
+    if (hart == 0)
+      stim.send(EMPTY, rival, 0, -1, full ? 2 : 3 + loads, -1, -1, full ? 3 + loads : -1);
+    else
+      stim.send(rival, EMPTY, 0, full ? 2 : 3 + loads, -1, -1, full ? 3 + loads : -1, -1);
+    settle();
+  endtask
+
+  // Hart h's full-width pair takes its first read in T and a load withholds its second read in T+1. The
+  // other hart's half-width pair could take its first read in T+1, where the document leaves its start
+  // open, and a load of odd parity reserves T+2, so that pair's issue cycle cannot show whether it did.
+  // It issues in T+3 if it started in T+1, and in T+4 if it waited for the full-width pair's issue in T+2.
+  task automatic withheld_open_pair(int hart);
+    logic [47:0] pair;
+    logic [47:0] rival;
+    settle();
+    pair = stim.slot_ins(OP_VSUB, 1, 46, 2, 4, 0, 0);
+    rival = stim.slot_ins(OP_VADD, 0, 51, 1, 3, 0, 0);
+    if (hart == 0)
+      stim.send(pair, EMPTY, 0, 4, -1);
+    else
+      stim.send(EMPTY, pair, 0, -1, 4);
+    stim.attach_load(1, 60, stim.random512(), 2, 0);
+    if (hart == 0)
+      stim.send(EMPTY, rival, 0, -1, 4, -1, -1, 5);
+    else
+      stim.send(rival, EMPTY, 0, 4, -1, -1, 5, -1);
+    stim.attach_load(1, 61, stim.random512(), 2, 0);
+    settle();
+  endtask
+
+  task automatic test_withheld();
+    fill_registers(6);
+
+    // Hart 0 holds the priority after reset, so its full-width pair wins the first conflict against hart
+    // 1's full-width add. A load reserves the next cycle, so the pair issues two cycles after its first
+    // read. Hart 1 waits for the second read and the issue cycle, then wins the next conflict, and hart
+    // 0 the one after.
+    $display("bench: cycle %0d, a full-width pair wins a conflict, and a load withholds its second read", cycle);
+    apply_reset(1);
+    stim.send(stim.slot_ins(OP_VADD, 1, 40, 2, 4, 0, 0), stim.slot_ins(OP_VADD, 1, 41, 1, 2, 0, 0), 0, 4, 5);
+    stim.attach_load(1, 60, stim.random512(), 2, 0);
+    stim.send(stim.slot_ins(OP_VXOR, 1, 43, 5, 6, 0, 0), stim.slot_ins(OP_VSUB, 1, 45, 7, 8, 0, 0), 0, 5, 6);
+    settle();
+
+    // the mirror, with hart 1 holding the priority after a first conflict
+    apply_reset(1);
+    stim.send(stim.slot_ins(OP_VADD, 1, 32, 0, 1, 0, 0), stim.slot_ins(OP_VADD, 1, 32, 0, 1, 0, 0), 0, 2, 3);
+    settle();
+    stim.send(stim.slot_ins(OP_VADD, 1, 41, 1, 2, 0, 0), stim.slot_ins(OP_VADD, 1, 40, 2, 4, 0, 0), 0, 5, 4);
+    stim.attach_load(1, 60, stim.random512(), 2, 0);
+    stim.send(stim.slot_ins(OP_VXOR, 1, 43, 5, 6, 0, 0), stim.slot_ins(OP_VSUB, 1, 45, 7, 8, 0, 0), 0, 6, 5);
+    settle();
+
+    // Hart 1 holds the priority, and hart 0's full-width pair loses a conflict in a cycle whose next one
+    // a load reserves. In that next cycle, reserved too, the pair takes its first read in a conflict with
+    // hart 1's next full-width instruction and wins it; its second read is withheld for a cycle, and
+    // then hart 1 wins the conflict after it.
+    $display("bench: cycle %0d, a full-width pair loses a conflict and wins the next, both before reserved cycles", cycle);
+    apply_reset(1);
+    stim.send(stim.slot_ins(OP_VADD, 1, 32, 0, 1, 0, 0), stim.slot_ins(OP_VADD, 1, 32, 0, 1, 0, 0), 0, 2, 3);
+    settle();
+    stim.send(stim.slot_ins(OP_VADD, 1, 40, 2, 4, 0, 0), stim.slot_ins(OP_VADD, 1, 41, 1, 2, 0, 0), 0, 5, 2);
+    stim.attach_load(1, 60, stim.random512(), 2, 0);
+    stim.attach_load(1, 62, stim.random512(), 3, 0);
+    stim.send(stim.slot_ins(OP_VXOR, 1, 43, 5, 6, 0, 0), stim.slot_ins(OP_VSUB, 1, 45, 7, 8, 0, 0), 0, 6, 5);
+    settle();
+
+    // one hart's pair with its second read withheld for one and for two cycles, against a full-width
+    // instruction of the other hart (which waits) and against a half-width one (which the document
+    // leaves open)
+    $display("bench: cycle %0d, withheld second reads against the other hart", cycle);
+    for (int hart = 0; hart < 2; hart++)
+      for (int loads = 1; loads <= 2; loads++) begin
+        withheld_pair(hart, 0, loads, 42);
+        withheld_pair(hart, 1, loads, 46);
+      end
+
+    // a half-width pair beside a withheld full-width pair, with its own next cycle reserved
+    $display("bench: cycle %0d, a half-width pair beside a withheld full-width pair, its next cycle reserved", cycle);
+    withheld_open_pair(0);
+    withheld_open_pair(1);
+
+    // stored results
+    for (int k = 40; k < 52; k++)
+      stim.send(stim.store(1, k, 12'h200 + k), stim.store(1, k, 12'h240 + k));
+    settle();
+  endtask
+
   // enables written in one beat
   task automatic test_enables();
     fill_registers(6);
@@ -2319,6 +2539,7 @@ module leeward_viu_tb;
       "bursts":    test_bursts();
       "pairs":     test_pairs();
       "priority":  test_priority();
+      "withheld":  test_withheld();
       "enables":   test_enables();
       default:     fail($sformatf("unknown test %s", name));
     endcase
@@ -2351,6 +2572,8 @@ module leeward_viu_tb;
     if (probe_count > 0)
       figure("load_latency_cycles", load_latency_max);
     $display("bench: %0d conflicts between the harts, %0d cycles left unjudged", conflicts, unjudged);
+    $display("bench: pairs beside load reservations: %0d hidden first reads and %0d withheld second reads judged, %0d cycles open to a half-width start",
+             hidden_starts, withheld_reads, open_cycles);
     $display("bench: %0d cycles, %0d checks, %0d mismatches", cycle, checks, errors);
     if (errors == 0 && checks > 0)
       $display("BENCH PASS");
@@ -2398,6 +2621,9 @@ module leeward_viu_tb;
     probe_count = 0;
     conflicts = 0;
     unjudged = 0;
+    hidden_starts = 0;
+    withheld_reads = 0;
+    open_cycles = 0;
     first_after_reset = 0;
     beats_after_reset = 0;
     loads_after_reset = 0;

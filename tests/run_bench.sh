@@ -4,13 +4,14 @@
 # usage: tests/run_bench.sh [--four-state] [--only NAME] [--build DIR]
 # --four-state also runs every bench run under the simulator that VIU_SIM names
 # (the script adds -f LIST --top TOP and the plusargs).
-# --build puts the builds and logs in DIR instead of the shared bench folder, so
-# that a copy of the tree under build/ can run beside the main one.
+# The builds and logs go to build/bench under the repository, or with --build
+# to DIR (relative to the current folder), so that a copy of the tree can run
+# beside the main one.
 
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-build=/var/cache/leeward_viu/build/bench
+build=$root/build/bench
 four_state=0
 only=""
 while [ $# -gt 0 ]; do
@@ -38,7 +39,7 @@ runs="+test=workload
 +test=reset
 +test=spans
 +test=stores
-+test=fullwidth,priority"
++test=fullwidth,priority,withheld"
 period=+period_ns=0.909
 
 passed=0
@@ -112,12 +113,14 @@ echo "run_bench: built in $(($(date +%s) - start)) s"
 
 # run every entry
 total=0
+matched=0
 echo "$runs" > "$build/logs/runs.txt"
 while IFS= read -r args; do
   name=$(echo "$args" | sed 's/^+//; s/ +/,/g')
   if [ -n "$only" ] && [ "$only" != "$name" ]; then
     continue
   fi
+  matched=1
   log="$build/logs/$(echo "$name" | tr '=,' '__').log"
   begin=$(date +%s%N)
   # shellcheck disable=SC2086
@@ -129,7 +132,7 @@ while IFS= read -r args; do
   judge "$name (${took} ms)" "$log" $status
 done < "$build/logs/runs.txt"
 echo "run_bench: bench runs took $total ms together"
-if [ -n "$only" ] && ! grep -q -x -F -- "+$(echo "$only" | sed 's/,/ +/g')" "$build/logs/runs.txt"; then
+if [ -n "$only" ] && [ $matched -eq 0 ]; then
   result "$only" fail "no such run"
 fi
 

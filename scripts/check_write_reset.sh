@@ -14,14 +14,17 @@ if [ ! -f "$netlist" ]; then
     echo "check_write_reset: FAIL, no netlist $netlist"
     exit 1
 fi
-log=$(mktemp)
+# Keep the log under build/, one for each netlist path
+logs=build/check_write_reset
+mkdir -p "$logs"
+log=$logs/$(printf '%s' "${netlist%.v}" | sed 's|^\./||; s|^build/||; s|^/||; s|[^A-Za-z0-9._-]|_|g').log
 status=0
 CHECK_NETLIST=$netlist RESULTS_DIR=${RESULTS_DIR:-build/flow/results} REPORTS_DIR=${REPORTS_DIR:-build/flow/reports} \
     PLATFORM_DIR=${PLATFORM_DIR:-build/flow/platform} $router scripts/check_write_reset.tcl > "$log" 2>&1 || status=$?
 grep -E '^(PASS|FAIL) |check_write_reset:|Error' "$log" | grep -v '^PASS ' || true
 grep -c '^PASS ' "$log" | sed 's/^/check_write_reset: passing items: /'
 if [ $status -ne 0 ] || ! grep -q '^check_write_reset: PASS$' "$log"; then
-    echo "check_write_reset: failed (exit $status), log kept in $log"
+    echo "check_write_reset: failed (exit $status), log in $log"
     exit 1
 fi
-rm -f "$log"
+echo "check_write_reset: log in $log"

@@ -7,8 +7,9 @@ cd "$(dirname "$0")/.."
 database=${1:-build/flow/results/6_final.odb}
 router=${PNR:-$(make -s --no-print-directory print-pnr)}
 platform=${PLATFORM_DIR:-build/flow/platform}
-logs=$(mktemp -d)
-trap 'rm -rf "$logs"' EXIT
+logs=build/clock_report
+rm -rf "$logs"
+mkdir -p "$logs"
 
 echo "clock_report: $database"
 if [ ! -f "$database" ]; then
@@ -25,7 +26,7 @@ for corner in ss ff; do
     result=$?
     grep '^clock_report:' "$logs/$corner.log"
     if [ $result -ne 0 ] || ! grep -q "^clock_report: $corner done" "$logs/$corner.log"; then
-        echo "clock_report: $corner failed (exit $result)"
+        echo "clock_report: $corner failed (exit $result), log in $logs/$corner.log"
         grep -E 'ERROR|Error' "$logs/$corner.log" | head -5
         status=1
     fi

@@ -149,6 +149,15 @@ check-final: $(RESULTS_DIR)/6_final.odb
 layout-picture: $(RESULTS_DIR)/6_final.def
 	VIEWER="$(VIEWER)" scripts/layout_picture.sh $< doc/layout.png
 
+# Timing margin by interface on the final layout, with the extraction and
+# timing of a sign-off run of that same layout
+SIGNOFF_RUN ?= build/signoff/closing
+
+.PHONY: interface-timing
+
+interface-timing: $(RESULTS_DIR)/6_final.odb
+	PNR="$(PNR)" scripts/interface_timing.sh $< $(SIGNOFF_RUN)/parasitics $(SIGNOFF_RUN)/timing
+
 # Hold the placed design to the floorplan and scan targets
 check-floorplan: $(RESULTS_DIR)/4_3_place.odb
 	PNR="$(PNR)" scripts/check_floorplan.sh $(RESULTS_DIR)/4_3_place.odb

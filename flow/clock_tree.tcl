@@ -31,6 +31,67 @@ foreach iterm [$clock_net getITerms] {
 puts "clock tree: [dict size $macros] macros off the clock"
 if {[dict size $macros] != 16} { error "clock tree: [dict size $macros] macros on $clock_port, not 16" }
 
+# Halve a gate's registers along the longer side of their spread until each part is small enough
+proc split_registers {registers limit} {
+    if {[llength $registers] <= $limit} { return [list $registers] }
+    set xs [lmap register $registers { lindex $register 1 }]
+    set ys [lmap register $registers { lindex $register 2 }]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $registers]
+    set half [expr {[llength $sorted] / 2}]
+    concat [split_registers [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+        [split_registers [lrange $sorted $half end] $limit]
+}
+
+# Copy each large clock gate into one gate per group of nearby registers
+# A gate whose registers spread over the core gets a deep subtree of its own
+# that shares little with its neighbours' clock paths, so transfers between
+# two such branches miss hold by their skew. Gates at the leaves of the tree
+# share most of their path with the registers around them.
+set gates_split 0
+set gate_copies 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match $clock_gate_pattern [$master getName]]} continue
+    set registers {}
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [[$iterm getInst] getLocation] x y
+        lappend registers [list $iterm $x $y]
+    }
+    if {[llength $registers] <= $clock_gate_split_above} continue
+    incr gates_split
+    set copy 0
+    foreach group [split_registers $registers $clock_gate_group_size] {
+        set xs [lmap register $group { lindex $register 1 }]
+        set ys [lmap register $group { lindex $register 2 }]
+        set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+        set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+        if {$copy > 0} {
+            set gate [odb::dbInst_create $block $master [$inst getName]_copy$copy]
+            foreach pin {CLK ENA SE} {
+                [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
+            }
+            set net [odb::dbNet_create $block [$inst getName]_copy${copy}_gclk]
+            [$gate findITerm GCLK] connect $net
+            foreach register $group {
+                set iterm [lindex $register 0]
+                $iterm disconnect
+                $iterm connect $net
+            }
+            incr gate_copies
+        } else {
+            set gate $inst
+        }
+        $gate setLocation $x $y
+        $gate setPlacementStatus PLACED
+        incr copy
+    }
+}
+detailed_placement
+puts "clock tree: $gates_split clock gates over $clock_gate_split_above registers split, $gate_copies copies added"
+
 # Build the register tree, clock gates as they stand
 clock_tree_synthesis -max_skew $clock_skew_limit -no_gate_clones
 
@@ -49,19 +110,28 @@ set trunk [insert_buffer -buffer_cell $trunk_cell -net [$root_net getName] \
     -buffer_name clock_trunk -net_name clock_trunk]
 set root_net [[$root findITerm Y] getNet]
 
+# Start the macro branch one buffer after the root, which keeps the lead over the leaf-level gates
+set macro_delay [odb::dbInst_create $block [$db findMaster $macro_delay_cell] macro_clock_delay]
+set macro_root_net [odb::dbNet_create $block macro_clock_delayed]
+$macro_root_net setSigType CLOCK
+[$macro_delay findITerm A] connect $root_net
+[$macro_delay findITerm Y] connect $macro_root_net
+$macro_delay setLocation [expr {$centre_x + 2 * $dbu}] [expr {$centre_y - 2 * $dbu}]
+$macro_delay setPlacementStatus PLACED
+
 # Hang each quarter's macros on a driver from the root, one leaf buffer a macro
 set quarters {}
 dict for {name entry} $macros {
     lassign $entry inst half side
     dict lappend quarters "$half $side" $inst
 }
-set branch {}
+set branch [list $macro_delay]
 dict for {quarter insts} $quarters {
     lassign $quarter half side
     set driver [odb::dbInst_create $block [$db findMaster [lindex $macro_driver_cells $half]] macro_clock_driver_${half}_$side]
     set driver_net [odb::dbNet_create $block macro_clock_quarter_${half}_$side]
     $driver_net setSigType CLOCK
-    [$driver findITerm A] connect $root_net
+    [$driver findITerm A] connect $macro_root_net
     [$driver findITerm Y] connect $driver_net
     lappend branch $driver
     set xs {}

@@ -546,6 +546,9 @@ which counts as its issue cycle for ``sts_issue``, the write, the store and
 every rule here. Both reads return the registers as of the issue cycle. The
 first cycle is taken when the issue rules hold except the write port; the
 second cycle follows it at once unless a load reservation withholds it.
+A full-width pair holds both halves from its first cycle until it issues, so
+while a load withholds its second read, no instruction of the other hart
+starts, a half-width one included.
 Each read takes a load buffer entry or the macro by the loads known in its own
 read cycle, and the first read's value is replaced by a load of ``vs1`` that
 transfers in the first cycle. A register named as both sources is read twice,
@@ -729,7 +732,8 @@ Where requests meet
        slots write the enables, the packet of hart 1 wins.
    * - Full width against split, or two full-width instructions
      - The full-width instruction waits for the other hart's pending pass or
-       second read. When both harts could start, the hart that holds the
+       second read, and a half-width instruction waits for the other hart's
+       pending full-width second read. When both harts could start, the hart that holds the
        priority bit starts and the other stalls for that cycle (for every pass
        of a multiply). The bit then passes to the other hart.
    * - Load and the first read of a pair

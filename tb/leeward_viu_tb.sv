@@ -64,8 +64,6 @@ module leeward_viu_tb;
     int          not_before;
     int          delay0;
     int          delay1;
-    int          other0;
-    int          other1;
     int          load_index;
     int          load_offset;
     int          second_index;
@@ -82,7 +80,6 @@ module leeward_viu_tb;
     int     avail;
     int     issue;
     int     expect_issue;
-    int     expect_other;
     int     segment;
   } entry_t;
 
@@ -192,17 +189,14 @@ module leeward_viu_tb;
       return slot;
     endfunction
 
-    // queue the stimulus; a slot with a delay issues that many cycles after its beat transfers, or the
-    // other delay after it where one is given
+    // queue the stimulus
     function void send(logic [47:0] slot0, logic [47:0] slot1, int not_before = 0, int delay0 = -1, int delay1 = -1,
-                       int segment = -1, int other0 = -1, int other1 = -1);
+                       int segment = -1);
       beat_t beat;
       beat.data = {slot1, slot0};
       beat.not_before = not_before;
       beat.delay0 = delay0;
       beat.delay1 = delay1;
-      beat.other0 = other0;
-      beat.other1 = other1;
       beat.load_index = -1;
       beat.load_offset = 0;
       beat.second_index = -1;
@@ -307,7 +301,7 @@ module leeward_viu_tb;
   int           pair_first [2];
   int           hidden_starts;
   int           withheld_reads;
-  int           open_cycles;
+  int           held_starts;
   bit           issued [2];
   bit           issued_pair [2];
   bit           issued_full [2];
@@ -487,18 +481,10 @@ module leeward_viu_tb;
       fail($sformatf("hart %0d op %0d writing v%0d issued in cycle %0d, which a load reserved", hart, ins.op,
                      ins.vd, at));
 
-    // expected issue cycle, or either of two where the interface document leaves the choice open
-    if (entry.expect_other != NO_CYCLE) begin
-      if (at != entry.expect_issue && at != entry.expect_other)
-        fail($sformatf("hart %0d op %0d issued in cycle %0d, expected in cycle %0d or %0d", hart, ins.op, at,
-                       entry.expect_issue, entry.expect_other));
-      else
-        $display("bench: hart %0d op %0d issued in cycle %0d, where the document leaves cycles %0d and %0d open", hart,
-                 ins.op, at, entry.expect_issue, entry.expect_other);
-    end else if (entry.expect_issue != NO_CYCLE && at != entry.expect_issue) begin
+    // expected issue cycle
+    if (entry.expect_issue != NO_CYCLE && at != entry.expect_issue)
       fail($sformatf("hart %0d op %0d issued in cycle %0d, expected in cycle %0d", hart, ins.op, at,
                      entry.expect_issue));
-    end
 
     // halves; the first read cycle of a pair is taken when the arbitration places it
     occupy(hart, at, ins.full);
@@ -650,7 +636,6 @@ module leeward_viu_tb;
   // judge one cycle against the priority rule
   function automatic void judge_arbitration(arbitration_t record);
     bit can_start [2];
-    bit open [2];
     bit conflict;
 
     // a hart whose pair may or may not have taken its first read (below) leaves the cycle unjudged, and
@@ -668,20 +653,20 @@ module leeward_viu_tb;
       return;
     end
 
-    // The document does not say whether a half-width instruction may start while the other hart's
-    // full-width pair has its second read withheld, so such a hart is neither required nor forbidden to
-    // start (open).
+    // A full-width pair holds both halves from its first read until it issues, so beside a withheld
+    // second read of full width no instruction of the other hart starts.
     for (int h = 0; h < 2; h++) begin
       can_start[h] = record.ready[h] && (!record.busy[1-h] || (!record.full[h] && !record.busy_full[1-h]));
-      open[h] = record.ready[h] && !record.full[h] && record.withheld[1-h] && record.busy_full[1-h];
       if (record.withheld[h])
         withheld_reads++;
+      if (record.ready[h] && !record.full[h] && record.withheld[1-h] && record.busy_full[1-h])
+        held_starts++;
     end
     conflict = record.ready[0] && record.ready[1] && (record.full[0] || record.full[1]);
 
     // A first read whose next cycle a load reserved is taken from the rules, and the pair's issue cycle
-    // then checks it. Where the rules leave the start open, whether the pair took its first read shows
-    // nowhere, so the cycle and those up to the pair's issue are left unjudged.
+    // then checks it. Only a conflict of two such pairs with the priority unknown, which follows a
+    // mismatch, leaves the start open, and then the cycle and those up to the pair's issue are unjudged.
     for (int h = 0; h < 2; h++) begin
       if (!record.hidden[h] || record.started[h])
         continue;
@@ -689,30 +674,29 @@ module leeward_viu_tb;
         record.started[h] = !record.started[1-h];
       end else if (conflict && priority_known) begin
         record.started[h] = (priority_hart == h);
-      end else if (!conflict && !open[h]) begin
+      end else if (!conflict) begin
         record.started[h] = can_start[h];
       end else begin
         pair_first[h] = PAIR_UNPLACED;
         unjudged++;
-        if (unjudged <= 10 && open[h])
-          $display("bench: cycle %0d unjudged: hart %0d's half-width pair (op %0d) beside hart %0d's full-width pair whose second read a load withholds, with the next cycle reserved",
-                   record.cycle, h, record.op[h], 1 - h);
-        else if (unjudged <= 10)
+        if (unjudged <= 10)
           $display("bench: cycle %0d unjudged: hart %0d's pair (op %0d) in a conflict of two pairs with the next cycle reserved and the priority unknown",
                    record.cycle, h, record.op[h]);
         continue;
       end
       hidden_starts++;
     end
-    for (int h = 0; h < 2; h++)
-      if (open[h])
-        open_cycles++;
 
-    // a full-width start waits for the other hart's passes and second reads
+    // a start waits for the other hart's full-width passes and second reads, withheld ones included, and
+    // a full-width start for all of them
     for (int h = 0; h < 2; h++)
-      if (record.started[h] && record.full[h] && record.busy[1-h])
-        fail($sformatf("hart %0d op %0d started full width in cycle %0d beside a pass or second read of hart %0d",
+      if (record.started[h] && record.withheld[1-h] && record.busy_full[1-h])
+        fail($sformatf("hart %0d op %0d started in cycle %0d while a load withheld the second read of hart %0d's full-width pair",
                        h, record.op[h], record.cycle, 1 - h));
+      else if (record.started[h] && record.busy[1-h] && (record.full[h] || record.busy_full[1-h]))
+        fail($sformatf("hart %0d op %0d started %s width in cycle %0d beside a %s pass or second read of hart %0d",
+                       h, record.op[h], record.full[h] ? "full" : "half", record.cycle,
+                       record.busy_full[1-h] ? "full-width" : "half-width", 1 - h));
 
     if (conflict) begin
       // conflict: the holder starts and the priority passes
@@ -785,15 +769,10 @@ module leeward_viu_tb;
       entry.issue = -1;
       entry.segment = link_beat.segment;
       entry.expect_issue = NO_CYCLE;
-      entry.expect_other = NO_CYCLE;
       if (h == 0 && link_beat.delay0 >= 0)
         entry.expect_issue = link_transfer + link_beat.delay0;
       if (h == 1 && link_beat.delay1 >= 0)
         entry.expect_issue = link_transfer + link_beat.delay1;
-      if (h == 0 && link_beat.delay0 >= 0 && link_beat.other0 >= 0)
-        entry.expect_other = link_transfer + link_beat.other0;
-      if (h == 1 && link_beat.delay1 >= 0 && link_beat.other1 >= 0)
-        entry.expect_other = link_transfer + link_beat.other1;
       entry.ins = slot[45:0];
       if (slot[46]) begin
         if (slot[45:44] == 2'd3) begin
@@ -2327,9 +2306,8 @@ module leeward_viu_tb;
     logic [47:0] rival;
     settle();
     pair = stim.slot_ins(OP_VSUB, full, vd, 2, 4, 0, 0);
-    // A half-width pair holds a full-width rival off until after its issue cycle. Whether a half-width
-    // rival may start while a full-width pair's second read is withheld, the interface document does not
-    // say: it starts in the first withheld cycle or after the pair's issue cycle.
+    // The rival of the other width waits for the pair's issue cycle and starts in the cycle after it,
+    // whether the pair or the rival is the full-width one.
     rival = stim.slot_ins(OP_VADD, !full, vd + 1, 1, 2, 0, 0);
     if (hart == 0)
       stim.send(pair, EMPTY, 0, 3 + loads, -1);
@@ -2339,17 +2317,17 @@ module leeward_viu_tb;
     if (loads == 2)
       stim.attach_load(1, 62, stim.random512(), 3, 0);
     if (hart == 0)
-      stim.send(EMPTY, rival, 0, -1, full ? 2 : 3 + loads, -1, -1, full ? 3 + loads : -1);
+      stim.send(EMPTY, rival, 0, -1, 3 + loads);
     else
-      stim.send(rival, EMPTY, 0, full ? 2 : 3 + loads, -1, -1, full ? 3 + loads : -1, -1);
+      stim.send(rival, EMPTY, 0, 3 + loads, -1);
     settle();
   endtask
 
   // Hart h's full-width pair takes its first read in T and a load withholds its second read in T+1. The
-  // other hart's half-width pair could take its first read in T+1, where the document leaves its start
-  // open, and a load of odd parity reserves T+2, so that pair's issue cycle cannot show whether it did.
-  // It issues in T+3 if it started in T+1, and in T+4 if it waited for the full-width pair's issue in T+2.
-  task automatic withheld_open_pair(int hart);
+  // other hart's half-width pair is ready in T+1, and a load of odd parity reserves T+2, so its issue
+  // cycle alone tells its first read. It waits for the full-width pair's issue in T+2, takes its first
+  // read in T+3 and issues in T+4. Had it started in T+1 it would issue in T+3.
+  task automatic withheld_hidden_pair(int hart);
     logic [47:0] pair;
     logic [47:0] rival;
     settle();
@@ -2361,9 +2339,9 @@ module leeward_viu_tb;
       stim.send(EMPTY, pair, 0, -1, 4);
     stim.attach_load(1, 60, stim.random512(), 2, 0);
     if (hart == 0)
-      stim.send(EMPTY, rival, 0, -1, 4, -1, -1, 5);
+      stim.send(EMPTY, rival, 0, -1, 5);
     else
-      stim.send(rival, EMPTY, 0, 4, -1, -1, 5, -1);
+      stim.send(rival, EMPTY, 0, 5, -1);
     stim.attach_load(1, 61, stim.random512(), 2, 0);
     settle();
   endtask
@@ -2405,9 +2383,8 @@ module leeward_viu_tb;
     stim.send(stim.slot_ins(OP_VXOR, 1, 43, 5, 6, 0, 0), stim.slot_ins(OP_VSUB, 1, 45, 7, 8, 0, 0), 0, 6, 5);
     settle();
 
-    // one hart's pair with its second read withheld for one and for two cycles, against a full-width
-    // instruction of the other hart (which waits) and against a half-width one (which the document
-    // leaves open)
+    // one hart's pair with its second read withheld for one and for two cycles, against an instruction
+    // of the other hart and of the other width, which waits for the pair's issue
     $display("bench: cycle %0d, withheld second reads against the other hart", cycle);
     for (int hart = 0; hart < 2; hart++)
       for (int loads = 1; loads <= 2; loads++) begin
@@ -2417,8 +2394,8 @@ module leeward_viu_tb;
 
     // a half-width pair beside a withheld full-width pair, with its own next cycle reserved
     $display("bench: cycle %0d, a half-width pair beside a withheld full-width pair, its next cycle reserved", cycle);
-    withheld_open_pair(0);
-    withheld_open_pair(1);
+    withheld_hidden_pair(0);
+    withheld_hidden_pair(1);
 
     // stored results
     for (int k = 40; k < 52; k++)
@@ -2572,8 +2549,8 @@ module leeward_viu_tb;
     if (probe_count > 0)
       figure("load_latency_cycles", load_latency_max);
     $display("bench: %0d conflicts between the harts, %0d cycles left unjudged", conflicts, unjudged);
-    $display("bench: pairs beside load reservations: %0d hidden first reads and %0d withheld second reads judged, %0d cycles open to a half-width start",
-             hidden_starts, withheld_reads, open_cycles);
+    $display("bench: pairs beside load reservations: %0d hidden first reads and %0d withheld second reads judged, %0d half-width starts held by a withheld full-width read",
+             hidden_starts, withheld_reads, held_starts);
     $display("bench: %0d cycles, %0d checks, %0d mismatches", cycle, checks, errors);
     if (errors == 0 && checks > 0)
       $display("BENCH PASS");
@@ -2623,7 +2600,7 @@ module leeward_viu_tb;
     unjudged = 0;
     hidden_starts = 0;
     withheld_reads = 0;
-    open_cycles = 0;
+    held_starts = 0;
     first_after_reset = 0;
     beats_after_reset = 0;
     loads_after_reset = 0;

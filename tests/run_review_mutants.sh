@@ -1,10 +1,11 @@
 #!/bin/sh
-# Mutants of the review-case fixes, each caught by its directed bench run
+# Mutants of the review-case fixes and issue rules, each caught by its directed bench run
 #
 # usage: tests/run_review_mutants.sh [LIST]
 # LIST (default tests/cases/review_mutants.txt) holds lines "PATCH RUN": a
-# patch under tests/cases/review_mutants/ that undoes one review-case fix in a
-# copy of rtl/, and the bench case (+test=RUN) that has to fail on that copy.
+# patch under tests/cases/review_mutants/ that undoes one review-case fix or
+# breaks one issue rule in a copy of rtl/, and the bench case (+test=RUN) that
+# has to fail on that copy.
 # A mutant counts as caught only when its run ends in BENCH FAIL before the
 # time-out. A patch that does not apply, a build that fails, a time-out or a
 # run that passes fails the check.

@@ -158,6 +158,18 @@ SIGNOFF_RUN ?= build/signoff/closing
 interface-timing: $(RESULTS_DIR)/6_final.odb
 	PNR="$(PNR)" scripts/interface_timing.sh $< $(SIGNOFF_RUN)/parasitics $(SIGNOFF_RUN)/timing
 
+# Chains of hold buffers by launch and capture, at ff on the extraction of
+# the same sign-off run
+HOLD_DB ?= $(RESULTS_DIR)/6_final.odb
+HOLD_SPEF ?= $(SIGNOFF_RUN)/parasitics/FF.spef
+HOLD_DIR ?= build/hold_chains
+
+.PHONY: hold-chains
+
+hold-chains: THREADS = 4
+hold-chains: $(HOLD_DB) $(HOLD_SPEF)
+	HOLD_DB=$(HOLD_DB) HOLD_SPEF=$(HOLD_SPEF) HOLD_OUT=$(HOLD_DIR) PNR="$(PNR)" scripts/hold_chains.sh
+
 # Hold the placed design to the floorplan and scan targets
 check-floorplan: $(RESULTS_DIR)/4_3_place.odb
 	PNR="$(PNR)" scripts/check_floorplan.sh $(RESULTS_DIR)/4_3_place.odb
@@ -228,7 +240,7 @@ check-outline-fault: $(RESULTS_DIR)/1_synth.v
 		{ echo "floorplan: the grown netlist stopped for another reason, see $(OUTLINE_FAULT)/floorplan.log"; exit 1; }
 	@echo "floorplan: grown netlist stopped at the bound"
 
-# Mutants of the review-case fixes, each caught by its directed bench run,
+# Mutants of the review-case fixes and issue rules, each caught by its directed bench run,
 # and the same check on a comment-only patch, which it has to report missed
 .PHONY: review-mutants review-mutants-fault
 

@@ -22,11 +22,27 @@ cycle it works out, from the queues, the scoreboard, the passes and the load
 reservations, which hart could start an instruction by every rule but the
 priority. In a conflict exactly one hart must start, hart 0 wins the first one
 after reset, and no hart loses two conflicts in a row. Outside a conflict a
-hart that could start must start. A load reservation in the first or second
-read cycle of a pair that writes a vector register hides when the pair's first
-read was taken, so such a cycle is left unjudged and the priority is taken as
-unknown until the next conflict. Each run prints how many conflicts it judged
-and how many cycles it left unjudged.
+hart that could start must start. A full-width instruction must wait for the
+other hart's passes and second reads, and a half-width one for the other
+hart's full-width passes and second reads.
+
+The first read of a same-parity pair is its start. When a load has reserved
+the cycle after a pair's first read for the parity that the pair writes, the
+pair cannot issue there, so its issue cycle does not show when its first read
+was taken. The check then takes that start from the rules (in a conflict the
+holder of the priority starts, otherwise a hart that could start does) and
+requires the pair to issue in the first later cycle that no load reserves.
+In the cycles between, its second read is withheld. A full-width pair holds
+both halves until it issues, so no instruction of the other hart may start
+beside a withheld full-width second read, a half-width one included.
+
+The rules give every such start while the priority is known. The priority
+becomes unknown only after a mismatch of the priority check, until the next
+conflict. A conflict in that time between two pairs whose next cycles a load
+reserves cannot be judged, so that cycle and those up to the pairs' issue are
+left unjudged. Each run prints how many conflicts it judged, how many cycles
+it left unjudged, how many hidden first reads and withheld second reads it
+judged, and how many half-width starts a withheld full-width pair held off.
 
 .. list-table::
    :header-rows: 1
@@ -82,6 +98,16 @@ and how many cycles it left unjudged.
        of full-width instructions of the other hart, two full-width streams,
        a full-width ``NOP`` and multiply in a conflict, and a priority kept
        through starts without a conflict
+   * - ``withheld``
+     - pairs whose second read a load withholds. A full-width pair wins a
+       conflict before a reserved cycle, on either hart, and another loses a
+       conflict and wins the next with two cycles reserved, each followed by
+       conflicts that show where the priority went. Half- and full-width
+       pairs of either hart are withheld for one and two cycles against an
+       instruction of the other hart and the other width, which starts in
+       the cycle after the pair's issue. A half-width pair whose next cycle a
+       load reserves, beside a withheld full-width pair of the other hart,
+       takes its first read in the cycle after that pair's issue
    * - ``enables``
      - an instruction beside a packet that disables its hart, both slots of
        a beat writing the enables, and drops in the beat after
@@ -91,13 +117,13 @@ tests (``+test=loads,bursts``), which run in turn with a reset between them.
 Sign-off and ``tests/run_bench.sh`` take ten runs: ``workload``, ``random``
 with seeds 1 and 2, ``loads,bursts``, ``multiply,overtake,pairs``,
 ``config,enables``, ``reset``, ``spans``, ``stores`` and
-``fullwidth,priority``.
+``fullwidth,priority,withheld``.
 
 The four-state runs of the bench (``tests/run_bench.sh --four-state``) also
 evaluate the assertion in each bank that a lane write and a load write never
 meet on one write port.
 
-The five runs from ``overtake`` to ``enables`` cover the issue priority, the
+The six runs from ``overtake`` to ``withheld`` cover the issue priority, the
 seven load buffer entries and the ordering of multiply passes against loads.
 Their loads that fill the registers are spaced six cycles apart, so the loads
 of the case itself are the only ones close together. Each of their checks was
@@ -132,6 +158,19 @@ seen to fail on a bad design:
      - a copy in which hart 0's packet wins, and one that checks hart 1's
        slot against the enables after hart 0's packet
      - ``sts_hart_en`` or ``sts_error`` against the expected value
+   * - ``withheld``
+     - a copy whose priority bit does not pass in a conflict in a cycle that
+       a load reserved, one in which a pair's second read that a load
+       withholds does not hold off the other hart's full-width instruction,
+       and one in which it does not hold off a half-width instruction
+     - hart 0's ``VXOR`` issued a cycle early, since the bit stayed at hart 0
+       after its pair won the conflict at its first read. In the second copy
+       hart 1's full-width add started beside hart 0's withheld second read,
+       and in the third hart 1's half-width add did, two cycles early. With
+       the expected cycles switched off, the priority check alone reports the
+       first as hart 1 losing a second conflict in a row, the second as a
+       full-width start beside a second read, and the third as a start while
+       a load withheld the second read of a full-width pair
 
 On the RTL before the new issue rules the ten earlier runs failed as well,
 first on ``ld_ready`` low while the registers were filled. There ``pairs``
@@ -190,9 +229,10 @@ RTL and bench are the same, gave the same coverage and mutant figures. Three
 mutants of the new load buffer and pass logic, run by hand on copies of the
 RTL, survived the first version of the new runs and led to the stronger
 ``bursts``, ``overtake`` and ``pairs`` cases listed above. Those three were
-not kept. ``make review-mutants`` replays six mutants written afterwards, each
-undoing one review-case fix, and each is caught by its directed run (see the
-table below).
+not kept. ``make review-mutants`` replays eight mutants written afterwards,
+seven that each undo one review-case fix and one that lets a half-width
+instruction start beside the other hart's withheld full-width second read.
+Each is caught by its directed run (see the table below).
 Over all draws four survivors remain, and no sequence of inputs makes an
 output of the block differ for any of them:
 
@@ -256,10 +296,14 @@ Unit tests and checks
        e99031d ended with no answer
    * - ``make review-mutants``
      - each patch in ``tests/cases/review_mutants/`` undoes one fix of R18
-       to R23 in a copy of the RTL, and the directed bench case named in
-       ``tests/cases/review_mutants.txt`` ends in ``BENCH FAIL`` on that
-       copy: 6 of 6 caught on the RTL of commit e99031d (``overtake``, ``bursts`` twice,
-       ``pairs``, ``priority``, ``enables``)
+       to R23 or breaks one issue rule in a copy of the RTL, and the directed
+       bench case named in ``tests/cases/review_mutants.txt`` ends in
+       ``BENCH FAIL`` on that copy. 6 of 6 were caught on the RTL of commit
+       e99031d (``overtake``, ``bursts`` twice, ``pairs``, ``priority``,
+       ``enables``), and 8 of 8 on commit 23fd5f0, two
+       of them by ``withheld``: a copy whose priority bit does not pass in a
+       conflict in a reserved cycle, and one that starts a half-width
+       instruction beside a withheld full-width second read
      - a patch that changes only a comment, which ``make
        review-mutants-fault`` requires to be reported missed
    * - ``make check-write-reset``
@@ -276,9 +320,22 @@ What is not verified
 The bench does not check ``scan_out`` and never raises ``scan_en``, so the
 statements about scan apply to the scan shift test alone. Capture through the
 chains is not tested. Issue timing is checked in every cycle but those that the
-priority check leaves unjudged (52 and 57 cycles in the two ``random`` runs, 81
-in the ``multiply,overtake,pairs`` run and 3 in ``reset``, in the cycle-based
-runs of ``tests/run_bench.sh`` on commit 5545cad).
+priority check leaves unjudged. On commit 5545cad the check left every cycle
+unjudged in which a load reserved the first or second read cycle of a pair
+(52 and 57 cycles in the two ``random`` runs, 81 in the
+``multiply,overtake,pairs`` run and 3 in ``reset``, in the cycle-based runs of
+``tests/run_bench.sh``). On commit 51a3f97 it judged those cycles, but
+neither required nor forbade a half-width start beside a full-width pair whose
+second read a load withheld. A half-width pair whose next cycle a load
+reserved was then left unjudged beside such a pair, up to its issue: 6 cycles
+in ``fullwidth,priority,withheld`` in both simulators, and 3 in the
+four-state run of ``random`` with seed 2. The check now forbids that start,
+and on commit 23fd5f0 it leaves no cycle unjudged in the
+ten runs, cycle-based or four-state. The RTL held the half-width instruction
+off in every such cycle: 1 and 4 in the cycle-based ``random`` runs (5 and 3
+in four states), and 8 in ``fullwidth,priority,withheld``. A cycle can still
+be left unjudged after a mismatch of the priority check, as described under
+Testbench.
 Exact issue cycles of given instructions are checked in the directed cases
 only. The two simulators evaluate the arguments of one stimulus call in
 different orders, so the four-state runs of random traffic drive other stimulus

@@ -698,10 +698,20 @@ The RTL was first frozen at commit 0ab673c, with a core of 146.016 x
 at commit e99031d, the last change to ``rtl/``. Its netlist with scan flops
 fixes the core at 152.712 x 190.890 um (1.25 tall to wide, 61.85%
 utilization), inside a die of 157.032 x 195.210 um, which puts the channels
-at 152.712 / 4 - 16.72 = 21.458 um. The floorplan derives the core from the
-netlist's area at each build, so a change to the RTL after the freeze would
-change the outline and reopen the floorplan and the top level's placement of
-the block.
+at 152.712 / 4 - 16.72 = 21.458 um. The die is 30,654 um2. These numbers
+stand in the floorplan settings, so a change of synthesis moves neither the
+outline nor the pins.
+
+The floorplan stage prints the netlist's utilization in the frozen core,
+each flop counted at the size of its scan twin, and stops above 63%. The
+bound comes from routability. In the layout of commit 416a4a9 the tree, the
+port buffers and the repairs took the design from 61.85% to 66.5%, and global
+routing ended with 20 overflowed tracks, which the detailed router cleared.
+A netlist above 63% would reach about 68% after the same additions, which no
+layout of this block has routed. A grown netlist must therefore be seen and
+reduced, or the outline reopened with the top level, not re-outlined by the
+flow. ``make check-outline-fault`` adds 2,000 unconnected flops to the netlist
+and checks that the floorplan stops (64.35%).
 
 Channel width
 ~~~~~~~~~~~~~

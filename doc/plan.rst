@@ -425,6 +425,17 @@ group, for each hart's accumulators and for the predicate files. A half whose
 hart is idle, and the accumulators outside multiply-accumulate work, then draw
 no clock power.
 
+Before the tree is built, every gate with more than 64 registers is copied
+into one gate for each group of at most 48 nearby registers, placed at the
+group's centre. Such a gate (the load buffer entries, the operand and store
+registers, the store port's transport and output stages) otherwise clocks
+registers spread over most of the core through a subtree of its own, 63 to
+113 ps deep, that shares only the trunk with its neighbours. Transfers between
+two such subtrees then meet hold by little and draw hold buffers. The copies
+share the enable and the test enable, so the function is unchanged. One
+buffer between the root and the macro drivers keeps the macro lead above 60
+ps at FF with the shallower register tree.
+
 
 Power
 -----
@@ -601,12 +612,12 @@ mean clock arrival. Rows that rest on the macro view are estimates.
      - 909 - 410 - 27 - 90 = 382 ps, divided by 1.05
      - about 360 ps
    * - RA and WB, register to macro pins (estimate)
-     - 909 - 110 lead - 27 - 55 - 90 = 627 ps, divided by 1.05
-     - about 600 ps
+     - 909 - 128 lead - 27 - 50 - 90 = 614 ps, divided by 1.05
+     - about 585 ps
    * - RD, macro to operand register (estimate)
-     - 218 ps access, 240 ps derated, starting 110 ps early:
-       909 - 27 - 35 - 240 + 110 = 717 ps, divided by 1.05
-     - about 680 ps, or 580 ps without the lead, less about 40 ps for the
+     - 218 ps access, 240 ps derated, starting 128 ps early:
+       909 - 27 - 35 - 240 + 128 = 735 ps, divided by 1.05
+     - about 700 ps, or 580 ps without the lead, less about 40 ps for the
        seven-way entry select ahead of the operand select
    * - E1, operand register to E1 register
      - 909 - 27 - 35 - 90 = 757 ps, divided by 1.05, is 721 ps, less the
@@ -742,5 +753,17 @@ together with the clock-to-output, covers it except for registers that clock
 early, which hold repair handles. The lead is set at FF because ASAP7 buffer
 delays at SS are about 1.9 times those at FF. A lead of 60 ps built at SS
 would be only about 32 ps at FF, while a lead of 60 ps at FF is about 110 ps
-at SS, which RA and WB absorb within their 600 ps. These figures rest on the
-typical-only macro view and are estimates.
+at SS. These figures rest on the typical-only macro view and are estimates.
+
+The RA, WB and RD rows of the budget table use the lead measured by ``make
+clock-report`` on the layout of commit 1f1840f: 69.8 ps at FF and 127.7 ps at
+SS over the latest macro clock pin. The layout of commit 416a4a9, before the
+large clock gates were split, had 89.9 and 167.4 ps. The macro's setup time
+is 50 ps in its view and is not derated, since the derate applies to cell
+delays. The table's margins are far from binding. On the sign-off extraction
+of that layout (``make interface-timing``), the write pins have at least
++401.7 ps of setup slack at SS (``waddr_in``; ``wdata_in`` +420.5,
+``wmask_in`` +419.1 and ``wen_in`` +470.1 ps), the read address and enable
+pins +306.8 and +270.3 ps, and the read data into the operand registers
++283.3 ps. With the lead of 167 ps the write path row would still leave about
+548 ps.

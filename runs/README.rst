@@ -139,3 +139,23 @@ file named in the last column.
      - 0
      - 15,513
      - ``009_scan_order.rst``
+   * - setup repair bounded to failing paths
+     - 6a4867f
+     - power and timing checks
+     - +14.6 (sign-off, SS)
+     - 0
+     - +6.2 (sign-off, FF)
+     - not recorded
+     - 0
+     - not recorded
+     - ``010_closure.rst``
+   * - large clock gates split, whole sign-off
+     - e1e694c
+     - sign-off, SIGNOFF PASS
+     - +14.5 (sign-off, SS)
+     - 0
+     - +7.0 (sign-off, FF)
+     - 26 tracks at global route
+     - 0
+     - 15,535
+     - ``010_closure.rst``

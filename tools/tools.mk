@@ -27,3 +27,7 @@ GDS_MERGE = klayout -zz -r
 export SETUP_REPAIR_HOOK := tools/hooks/setup_repair.tcl
 export WIRING_CHECK_HOOK := tools/hooks/wiring_check.tcl
 export ROUTED_REPAIR_HOOK := tools/hooks/routed_repair.tcl
+
+# Read-back of the hand-off views in the open tools, as the SoC reads them
+LAYOUT_READER = openroad -exit -no_splash -threads $(THREADS)
+TIMER = sta -no_splash -exit

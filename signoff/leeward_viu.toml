@@ -106,3 +106,16 @@ sources.VSS = [
     ["M9", 137.56, 100.16], ["M9", 137.56, 93.76], ["M9", 143.96, 100.16], ["M9", 143.96, 93.76],  # pad at 143.32, 97.61
     ["M9", 137.56, 176.96], ["M9", 137.56, 183.36], ["M9", 143.96, 176.96], ["M9", 143.96, 183.36],  # pad at 143.32, 180.81
 ]
+
+# Block views for the top level, committed and rebuilt by make abstracts
+[[rebuilt]]
+committed = "views/leeward_viu.lef"
+built = "build/flow/results/leeward_viu.lef"
+
+[[rebuilt]]
+committed = "views/leeward_viu_ss.lib"
+built = "build/flow/results/leeward_viu_ss.lib"
+
+[[rebuilt]]
+committed = "views/leeward_viu_ff.lib"
+built = "build/flow/results/leeward_viu_ff.lib"

@@ -23,8 +23,8 @@ stamps = $(patsubst %,$(HASH_DIR)/%.sha256,$(1))
 
 $(HASH_DIR)/%.sha256: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $* > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$.new; sha256sum $* > $$new; \
+	if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; fi
 
 FORCE:
 
@@ -169,6 +169,105 @@ HOLD_DIR ?= build/hold_chains
 hold-chains: THREADS = 4
 hold-chains: $(HOLD_DB) $(HOLD_SPEF)
 	HOLD_DB=$(HOLD_DB) HOLD_SPEF=$(HOLD_SPEF) HOLD_OUT=$(HOLD_DIR) PNR="$(PNR)" scripts/hold_chains.sh
+
+# Hand-off views for the SoC, from the routed layout that the sign-off run
+# SIGNOFF_RUN signed. HANDOFF_ALLOW_UNSIGNED=1 hands off a layout that it did
+# not sign, and the manifest says so.
+HANDOFF_DIR ?= build/handoff
+HANDOFF_LOGS ?= build/handoff_logs
+HANDOFF_ALLOW_UNSIGNED ?= 0
+HANDOFF_NO_GDS ?= 0
+SCAN_RECORD ?= $(RESULTS_DIR)
+HANDOFF_INPUTS = $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/6_final.v \
+	$(if $(filter 1,$(HANDOFF_NO_GDS)),,$(RESULTS_DIR)/6_final.gds) \
+	$(RESULTS_DIR)/leeward_viu.lef $(RESULTS_DIR)/leeward_viu_ss.lib $(RESULTS_DIR)/leeward_viu_ff.lib \
+	$(SIGNOFF_RUN)/report.json
+HANDOFF_VARIABLES = RESULTS_DIR=$(RESULTS_DIR) PLATFORM_DIR=$(PLATFORM_DIR) SIGNOFF_RUN=$(SIGNOFF_RUN) \
+	SCAN_RECORD=$(SCAN_RECORD) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_LOGS=$(HANDOFF_LOGS) \
+	HANDOFF_ALLOW_UNSIGNED=$(HANDOFF_ALLOW_UNSIGNED) HANDOFF_NO_GDS=$(HANDOFF_NO_GDS) LATENCY_RUN=$(LATENCY_RUN)
+LATENCY_RUN ?= $(SIGNOFF_RUN)
+LATENCY_OPTIONS = $(if $(filter 1,$(HANDOFF_ALLOW_UNSIGNED)),--allow-unsigned)
+
+.PHONY: handoff check-views handoff-faults
+
+handoff: THREADS = 4
+handoff: $(HANDOFF_INPUTS) scripts/latency_table.py
+	$(HANDOFF_VARIABLES) PNR="$(PNR)" scripts/handoff.sh
+	scripts/latency_table.py $(LATENCY_RUN)/report.json --commit $$(git rev-parse HEAD) \
+		$(LATENCY_OPTIONS) --out $(HANDOFF_DIR)/port_latency.rst
+	$(HANDOFF_VARIABLES) scripts/handoff_manifest.sh
+
+# Read the views back in the open tools, as the SoC reads them
+check-views:
+	HANDOFF_DIR=$(HANDOFF_DIR) RESULTS_DIR=$(RESULTS_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+		LAYOUT_READER="$(LAYOUT_READER)" TIMER="$(TIMER)" scripts/check_views.sh
+
+# Each hand-off check on a broken copy of its input, which it has to stop
+handoff-faults: THREADS = 4
+handoff-faults:
+	$(HANDOFF_VARIABLES) FAULTS_DIR=build/handoff_faults PNR="$(PNR)" \
+		LAYOUT_READER="$(LAYOUT_READER)" TIMER="$(TIMER)" tests/handoff/run_faults.sh
+
+# Port latency table of a sign-off run, and the same on a copy of a report
+# without the load latency, which has to fail
+LATENCY_DIR := build/latency_table
+
+.PHONY: latency-table check-latency-table-fault
+
+latency-table:
+	scripts/latency_table.py $(SIGNOFF_RUN)/report.json --commit $$(git rev-parse HEAD) \
+		--out $(LATENCY_DIR)/$(notdir $(SIGNOFF_RUN)).rst
+
+check-latency-table-fault:
+	@mkdir -p $(LATENCY_DIR)
+	@if scripts/latency_table.py tests/cases/report_without_load_latency.json --commit 416a4a9 \
+			> $(LATENCY_DIR)/fault.log 2>&1; then \
+		echo "latency_table: the report without the load latency was accepted"; exit 1; \
+	fi
+	@grep "lacks figures bench_load_latency_cycles" $(LATENCY_DIR)/fault.log || \
+		{ echo "latency_table: the report failed for another reason, see $(LATENCY_DIR)/fault.log"; exit 1; }
+	@echo "latency_table: report without the load latency refused"
+
+# Block views timed at a top level against the flat timing of each port
+# group, and the same on flat tables without west_out, which has to fail
+ABSTRACT_FLAT ?= build/interface_timing
+ABSTRACT_FAULT := build/abstract_correlation_fault
+
+.PHONY: abstract-correlation abstract-correlation-fault
+
+abstract-correlation: $(RESULTS_DIR)/leeward_viu_ss.lib $(RESULTS_DIR)/leeward_viu_ff.lib $(RESULTS_DIR)/6_final.v
+	scripts/abstract_correlation.sh $(RESULTS_DIR) $(RESULTS_DIR)/6_final.v $(SIGNOFF_RUN)/parasitics $(ABSTRACT_FLAT)
+
+abstract-correlation-fault: $(RESULTS_DIR)/leeward_viu_ss.lib $(RESULTS_DIR)/leeward_viu_ff.lib $(RESULTS_DIR)/6_final.v
+	@mkdir -p $(ABSTRACT_FAULT)
+	@if ABSTRACT_OUT=$(ABSTRACT_FAULT) scripts/abstract_correlation.sh $(RESULTS_DIR) $(RESULTS_DIR)/6_final.v \
+			$(SIGNOFF_RUN)/parasitics tests/cases/flat_tables_without_west_out > $(ABSTRACT_FAULT).log 2>&1; then \
+		echo "abstract_correlation: the flat tables without west_out were accepted"; exit 1; \
+	fi
+	@grep "group west_out missing" $(ABSTRACT_FAULT).log || \
+		{ echo "abstract_correlation: stopped for another reason, see $(ABSTRACT_FAULT).log"; exit 1; }
+	@echo "abstract_correlation: flat tables without west_out refused"
+
+# Every stage from a clean checkout, the project's layout checks, one whole
+# sign-off run and the hand-off views, at a pinned thread count
+SIGNOFF_OUT ?= build/signoff/release
+SIGNOFF_THREADS ?= 8
+
+.PHONY: signoff
+
+signoff:
+	$(MAKE) gds abstracts THREADS=$(SIGNOFF_THREADS)
+	$(MAKE) check-final clock-report THREADS=$(SIGNOFF_THREADS)
+	$(MAKE) scan-shift NETLIST=build/scan_shift/6_final.v
+	@mkdir -p $(dir $(SIGNOFF_OUT))
+	signoff run signoff/leeward_viu.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1; \
+		status=$$?; tail -3 $(SIGNOFF_OUT).log; [ $$status -eq 0 ]
+	$(MAKE) interface-timing hold-chains SIGNOFF_RUN=$(SIGNOFF_OUT)
+	$(MAKE) abstract-correlation SIGNOFF_RUN=$(SIGNOFF_OUT)
+	$(MAKE) handoff check-views SIGNOFF_RUN=$(SIGNOFF_OUT)
+	@scripts/signoff_verdict.py $(SIGNOFF_OUT) $(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/6_final.gds | tail -1
+	@grep -q "^SIGNOFF PASS" $(SIGNOFF_OUT).log || { echo "signoff: not signed off, see $(SIGNOFF_OUT).log"; exit 1; }
+	@grep "^SIGNOFF" $(SIGNOFF_OUT).log
 
 # Hold the placed design to the floorplan and scan targets
 check-floorplan: $(RESULTS_DIR)/4_3_place.odb

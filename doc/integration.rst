@@ -11,6 +11,19 @@ in "Leeward-VIU implementation plan". These notes give what you need to place,
 connect and close the block in the SoC.
 
 
+Outline and placement
+---------------------
+
+The die is 157.032 x 195.210 um (30,654 um2), with the core 2.16 um inside
+it on every side. The outline is frozen and does not follow later changes of
+synthesis. Place the block unmirrored (R0) in its row, so that the west edge
+faces the input sample memory, the east edge the output memory and the north
+edge the PE sequencer. A mirrored copy would put the load pins on the east
+edge, away from the memory that drives them. The LEF marks every layer from
+M1 to M7 as blocked over the whole outline, so top-level signals cross the
+block on M8 and M9 only where the supply straps leave room, or go around it.
+
+
 Hand-off views
 --------------
 
@@ -41,7 +54,9 @@ Hand-off views
 
 All of these views come from the routed database. ``make gds`` builds the
 GDS, the routed netlist, the DEF and the SPEF, and ``make abstracts`` the LEF
-and the two Liberty views. Each Liberty view is written in a run of its own
+and the two Liberty views. The LEF and the Liberty views of the released
+layout are also committed in ``views/``, and the sign-off run checks that
+they equal the ones just built. Each Liberty view is written in a run of its own
 with only its corner's cell views loaded, so that the FF view holds the fast
 clock-to-output delays that hold at the top level needs. The views are
 written from the clock and the derates of mode ``func`` without the port
@@ -63,6 +78,139 @@ view, so the views are estimates there.
        instruction that reads the loaded value
      - at most 4
      - 1 in every bench run
+
+
+Hand-off folder
+---------------
+
+``make handoff`` collects the views of the routed block in ``build/handoff``.
+It runs only on a layout that the sign-off run named by ``SIGNOFF_RUN`` passed
+(``SIGNOFF PASS``), and the run's report must hold the same checksums for
+``6_final.def`` and ``6_final.gds`` as the layout in the results folder. With
+``HANDOFF_ALLOW_UNSIGNED=1`` the views are written all the same, and the
+manifest marks them unsigned, as it marks a hand-off without the GDS
+(``HANDOFF_NO_GDS=1``). The manifest is written last, so a folder without
+``MANIFEST.txt`` is incomplete and must not be used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``leeward_viu.gds``
+     - the routed block's GDS
+   * - ``leeward_viu.v``
+     - routed netlist with the scan chains, without fill and tap cells
+   * - ``leeward_viu.spef``
+     - parasitics of the sign-off extraction, for SS and FF alike
+   * - ``leeward_viu.lef``
+     - abstract
+   * - ``leeward_viu_ss.lib``, ``leeward_viu_ff.lib``
+     - timing views, each written with only its own corner loaded
+   * - ``leeward_viu_func.sdc``, ``leeward_viu_shift.sdc``
+     - constraints of each mode as the routed block is timed
+   * - ``leeward_viu_scan.txt``
+     - scan description
+   * - ``leeward_viu_scan_chains.tsv``, ``leeward_viu_scan_order.tsv``
+     - the chains and their flop order as tables
+   * - ``port_latency.rst``
+     - port latency table
+   * - ``MANIFEST.txt``
+     - size and SHA-256 of each file, the commit and whether the working
+       tree was clean, the sign-off run and its verdict, and the slack
+       comparison of the SDCs
+
+The SPEF is the sign-off extraction of the signed layout. The block's
+sign-off slack was measured on it, so flat timing at the top level starts
+from the same parasitics. ASAP7 has a single set of extraction rules, so the
+slow and fast extractions are the same file, and one SPEF serves both
+corners. The Liberty views are written from the flow's own extraction, as
+described above.
+
+The project's constraints count each port budget from the mean clock arrival
+at the registers, through procedures of the sign-off command that you do not
+have. The hand-off SDCs are therefore written from the routed database with
+the clock tree built and the extraction read. They name the register whose
+clock arrival lies nearest the mean at both corners as each port delay's
+``-reference_pin``, and they set the propagated clock, the port drivers and
+loads, the derates and, in mode ``shift``, ``scan_en`` at 1. They source no
+file. Before hand-off, each is timed against the project's constraints on the
+same database and parasitics, and its worst setup and hold slack at SS and at
+FF must be the same to 0.0001 ps. The manifest lists the eight comparisons.
+
+The scan description is traced in the routed database from each ``scan_in``
+through the SI pins of the scan flops to ``scan_out``, and it is checked
+against the scan stitch's record of lengths and polarities and against the
+connections in ``leeward_viu.v``. A polarity is that of a value against the
+bit shifted in at ``scan_in``. Each stage inverts, because the scan flop
+(SDFH) has only the QN output. The timing repairs of the layout flow put
+inverters on some scan paths, in pairs, and the description counts them too.
+Instance names are written as in the netlist, without the escape.
+
+.. list-table:: Scan description
+   :header-rows: 1
+
+   * - Part
+     - Contents
+   * - header
+     - shift clock ``clk`` (rising edge), ``scan_en`` active high in mode
+       ``shift``, the number of chains and of scan flops
+   * - chain table
+     - for each chain its ``scan_in`` and ``scan_out`` ports, length,
+       inverters and buffers between its ports, and its polarity at
+       ``scan_out``
+   * - flop lists
+     - for each chain its flops from ``scan_in`` to ``scan_out``, each with
+       its position from 0, the polarity at its SI, the inverters just ahead
+       of it, its cell and its instance name
+   * - ``leeward_viu_scan_chains.tsv``
+     - ``chain``, ``scan_in``, ``scan_out``, ``length``, ``inverted``
+       (1 when ``scan_out`` gives the complement)
+   * - ``leeward_viu_scan_order.tsv``
+     - ``chain``, ``position``, ``instance``
+
+``make check-views`` reads the views back as you would, in OpenROAD and
+OpenSTA, and each read stops on an error or a warning. A check that cannot run
+fails. ``make handoff-faults`` gives each check of the hand-off and of the
+read-back a broken copy of its input (17 in all, such as a truncated LEF or a
+SPEF without one net), and it passes only when every one of them is stopped
+for its own reason. On the layout of release 1.0 it takes about 5 min.
+
+.. list-table:: Read-back checks, with run times on the layout of release 1.0
+   :header-rows: 1
+
+   * - Check
+     - Tool
+     - Passes when
+     - Time
+   * - layout
+     - OpenROAD
+     - the LEF reads with the ASAP7 technology, cell and macro LEFs, the
+       routed DEF holds the components and pins that it states, and the
+       macro has the die's size and every signal port of the DEF by name,
+       direction, layer and shape, with ``VDD`` and ``VSS``
+     - 15 s
+   * - Liberty, at SS and FF
+     - OpenSTA
+     - the view holds ``leeward_viu`` in the library of its corner, with
+       every port of the routed netlist in the same direction
+     - 12 to 15 s
+   * - SDC, both modes at SS and FF
+     - OpenSTA
+     - the SDC reads on the routed netlist and sources no file, every clock
+       is propagated, and ``check_setup`` finds nothing but ``rst_n``
+       without an input delay, which ``set_max_delay`` bounds
+     - 35 to 53 s each
+   * - SPEF
+     - OpenSTA
+     - every net of the routed netlist with a driver and a load is annotated
+     - 59 s
+
+All checks take about 4.5 min in one thread. With the flop views as the
+platform ships them, OpenSTA passes no rising edge through a clock gate whose
+SE is held at 1, so in mode ``shift`` every register behind a gate would be
+left untimed. The checks read a copy of the flop views without the condition
+on the clock gate's falling-only arc, and your timer must do the same.
 
 
 Pins and neighbours
@@ -144,10 +292,82 @@ registers. You balance the neighbours' clocks against it, and any skew
 between the block and a neighbour beyond the block's own uncertainty (27 ps
 for setup, 8 ps for hold) comes out of these budgets.
 
+The block meets hold at FF by +7.0 ps at its worst (``u_operand0``'s
+operand register along a scan path) and by +19.6 ps at the north inputs,
++21.5 ps at the west inputs and +29.0 ps at the east outputs, in run
+``build/signoff/closing``. Flat timing of the block inside a top level reads a
+few picoseconds worse than the block alone, because the top's clock and the
+neighbours' wires add to both sides. Keep at least 7 ps of hold
+margin in the top level's own repair at the block's ports, and time the top
+flat with the block's SPEF before you sign it off.
+
 The south ports are not part of the specification's budgets. The SDC takes
 ``scan_en`` at 300 ps outside, which leaves time for its buffer tree, and
 ``scan_in`` and ``scan_out`` at 410 ps. It bounds the assertion of ``rst_n``
 to one core period, through the synchronizer to the gated outputs.
+
+
+Block views against flat timing
+-------------------------------
+
+``make abstract-correlation`` times the two Liberty views inside a top level
+of its own (``scripts/abstract_top.v``), with the port budgets of the table
+above as the neighbours see them, and compares each port group's worst slack
+with the flat timing of the routed block on the sign-off extraction (``make
+interface-timing``). The neighbours' registers are clocked like the block's
+register nearest the mean arrival. On the layout of release 1.0, mode
+``func``:
+
+.. list-table:: Worst slack by port group, views against flat (ps)
+   :header-rows: 1
+
+   * - Group
+     - Setup at SS, flat
+     - Setup at SS, views
+     - Hold at FF, flat
+     - Hold at FF, views
+   * - north inputs
+     - +94.1
+     - +96.5
+     - +19.6
+     - +16.9
+   * - west inputs
+     - +58.0
+     - +59.3
+     - +21.5
+     - +19.0
+   * - north outputs
+     - +98.9
+     - +94.2
+     - +67.1
+     - +66.9
+   * - east outputs
+     - +37.3
+     - +46.2
+     - +29.0
+     - +34.4
+   * - west output (``ld_ready``)
+     - +150.6
+     - +145.6
+     - +108.2
+     - +108.1
+   * - south (scan and reset)
+     - +38.4
+     - +35.1
+     - +24.3
+     - +23.3
+
+The views agree with flat timing within 5 ps in every group but the east
+outputs, where they read 8.9 ps too good for setup at SS and 5.4 ps too
+good for hold at FF. The cause is the clock-to-output arcs of the views,
+which carry no derate (see the known limitations): flat timing derates the
+register and the output path by 5%, the view does not. The smaller
+differences come from the views' extraction, which is the flow's own, and
+from the common clock path: flat timing credits the part of the tree that a
+launch and a capture share, while the views' checks hold the tree's delay
+with no such credit, so the inputs read up to 2.7 ps worse for hold. Time the top
+flat with the block's SPEF before sign-off, and take the derate of the known
+limitations on the block's instance when you time with the views alone.
 
 
 Clock
@@ -163,6 +383,34 @@ clock.
 The block is timed in both modes at SS and at FF, and the core clock's
 1.1 GHz applies at SS.
 
+``clk`` drives one buffer, the root of the block's tree at the core centre,
+through a wire from the south pin. The pin loads the SoC's clock by 18.2 fF
+(Liberty view at SS). The figures below are those of ``make clock-report``
+on the layout of release 1.0.
+
+.. list-table:: Clock arrival at the registers, from ``clk``
+   :header-rows: 1
+
+   * - Corner
+     - Mean insertion delay
+     - Spread of all registers
+     - Port registers against the mean
+     - Macro clock pins ahead of the mean
+   * - SS
+     - 410.9 ps
+     - 19.9 ps
+     - -6.9 to +6.1 ps
+     - 127.7 ps
+   * - FF
+     - 222.2 ps
+     - 14.4 ps
+     - -5.5 to +5.2 ps
+     - 69.8 ps
+
+The Liberty views carry the insertion delay in their arcs. Balance the
+neighbours' clocks to the mean insertion delay, since the port budgets count
+from there.
+
 
 Scan
 ----
@@ -174,9 +422,17 @@ holds, including ``bnd_ready``, ``ld_ready`` and ``st_valid``, so the
 neighbours must be in test mode or ignore the block's ports during shift.
 
 The block has sixteen chains from ``scan_in`` to ``scan_out``, of 1,034 and
-1,035 flops (16,553 scan flops in all, ``make check-final``). The chain cells have only an inverting output, so a chain of odd
-length inverts its data. The routed netlist gives the length and polarity of
-each chain.
+1,035 flops (16,553 scan flops in all). The chain cells have only an
+inverting output, so a chain of odd length inverts its data: the nine chains
+of 1,035 flops invert and the seven of 1,034 do not. The scan description in
+the hand-off folder gives each chain's ports, length, flop order and
+polarity.
+
+Shift runs on ``clk`` at 10 ns (``shift_clk``). The SDC of mode ``shift``
+takes ``scan_en`` at 300 ps outside the block and ``scan_in`` and
+``scan_out`` at 410 ps, against the 10 ns period. ``scan_en`` must settle
+before the first shift edge and stay high for the whole load and unload. In
+capture, drop ``scan_en`` and pulse the core clock, with ``rst_n`` high.
 
 
 Reset
@@ -243,18 +499,24 @@ shared between the levels, and the top level may use only what remains of it
 after the block's 3%.
 
 
-Open items
-----------
+Known limitations
+-----------------
 
-The block is routed to GDS and signed off: the whole sign-off run on commit
-416a4a9, in both modes at every corner, ends in SIGNOFF PASS. The design has
-seven load buffer entries since commit e99031d, so the outline, the pins'
-positions along the edges and the bump feed differ from the views of commit
-a46f7ff, and a top level placed with those views must take the new ones.
-Commit 416a4a9 changed only the order of the scan chains and what follows
-from it in the layout; its Liberty views replace those of earlier commits. Figures that
-rest on the timing view of the register macro stay estimates, because that
-view is typical only.
+* The register macro has a typical-only timing view. Timing through the
+  macros is derated by 10% at every corner, and the paths through them, in
+  the block and in its Liberty views, are estimates.
+* Each macro is taken at 1.2 mW in the power and drop analysis, since its
+  view has no power data. Power and IR drop are estimates.
+* The sign-off DRC deck ran on 64 of the die's 320 windows, as the sign-off
+  command draws them. The other windows were not checked.
+* The clock-to-output arcs of the Liberty views carry no derate, while their
+  setup and hold checks do. Derate the cell's delay arcs at the top level
+  (``set_timing_derate -cell_delay -late 1.05 -early 0.95`` on the block's
+  instance), or the outputs read about 35 ps too good at SS and 15 ps at FF.
+* The Liberty views come from the flow's own extraction, the SPEF and the
+  sign-off slack from the sign-off extraction.
+* Equivalence of the routed netlist with the RTL is proved with ``scan_en``
+  low. The chains are checked by the scan shift test on the routed netlist.
 
 The RTL is frozen, and the outline is fixed at 157.032 x 195.210 um (core
 152.712 x 190.890 um), as "Leeward-VIU implementation plan" derives it in

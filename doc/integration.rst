@@ -174,9 +174,9 @@ OpenSTA, and each read stops on an error or a warning. A check that cannot run
 fails. ``make handoff-faults`` gives each check of the hand-off and of the
 read-back a broken copy of its input (17 in all, such as a truncated LEF or a
 SPEF without one net), and it passes only when every one of them is stopped
-for its own reason. On the layout of release 1.0 it takes about 5 min.
+for its own reason. On the layout signed by run ``build/signoff/closing`` it takes about 5 min.
 
-.. list-table:: Read-back checks, with run times on the layout of release 1.0
+.. list-table:: Read-back checks, with run times on the layout signed by run ``build/signoff/closing`` (commit e1e694c, rebuilt unchanged on commit 8377946)
    :header-rows: 1
 
    * - Check
@@ -315,7 +315,7 @@ of its own (``scripts/abstract_top.v``), with the port budgets of the table
 above as the neighbours see them, and compares each port group's worst slack
 with the flat timing of the routed block on the sign-off extraction (``make
 interface-timing``). The neighbours' registers are clocked like the block's
-register nearest the mean arrival. On the layout of release 1.0, mode
+register nearest the mean arrival. On the layout signed by run ``build/signoff/closing``, mode
 ``func``:
 
 .. list-table:: Worst slack by port group, views against flat (ps)
@@ -386,7 +386,7 @@ The block is timed in both modes at SS and at FF, and the core clock's
 ``clk`` drives one buffer, the root of the block's tree at the core centre,
 through a wire from the south pin. The pin loads the SoC's clock by 18.2 fF
 (Liberty view at SS). The figures below are those of ``make clock-report``
-on the layout of release 1.0.
+on the layout signed by run ``build/signoff/closing`` (commit e1e694c, rebuilt unchanged on commit 8377946).
 
 .. list-table:: Clock arrival at the registers, from ``clk``
    :header-rows: 1

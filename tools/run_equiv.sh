@@ -108,16 +108,17 @@ else
 fi
 
 # Write the job
-# The proof takes every power-up state of the netlist (mode replace). With
-# EQUIV_CLAIM=reset both designs start from rst_n held low for three cycles,
-# which lets the search give a trace for a difference that only shows after
-# a reset.
-case "${EQUIV_CLAIM:-replace}" in
+# With EQUIV_CLAIM=reset (the default) both designs start from rst_n held low
+# for three cycles, which also lets the search give a trace for a difference
+# that only shows after a reset. EQUIV_CLAIM=replace takes every power-up
+# state of the netlist; a netlist with copies of a clock gate ends with no
+# answer under it, since the copies' latches may power up apart.
+case "${EQUIV_CLAIM:-reset}" in
     replace) claim='mode: replace' ;;
     reset) claim='mode: reset\nreset: {rst_n: 0}\nreset_cycles: 3' ;;
     *) echo "equiv: FAIL, unknown claim ${EQUIV_CLAIM}"; exit 4 ;;
 esac
-echo "equiv: claim ${EQUIV_CLAIM:-replace}"
+echo "equiv: claim ${EQUIV_CLAIM:-reset}"
 quoted=""
 for library in $libraries; do
     quoted="$quoted${quoted:+, }'$library'"

@@ -387,7 +387,7 @@ equiv-fault: $(EQUIV_NETLIST) $(RESULTS_DIR)/1_synth.v
 	$(EQUIV_FAULT_RUN) $(EQUIV_NETLIST) $(EQUIV_DIR)/faults/$(EQUIV_NAME).v $(EQUIV_DIR)/fault_$(EQUIV_NAME) $(EQUIV_STAGES)
 
 equiv-placed:
-	$(MAKE) equiv EQUIV_NETLIST=$(EQUIV_DIR)/netlists/4_3_place.v
+	$(MAKE) equiv EQUIV_NETLIST=$(EQUIV_DIR)/netlists/4_3_place.v EQUIV_CLAIM=$(EQUIV_CLAIM_PLACED)
 
 $(EQUIV_DIR)/netlists/%.v: THREADS = 4
 $(EQUIV_DIR)/netlists/%.v: $(RESULTS_DIR)/%.odb scripts/write_netlist.tcl

@@ -9,7 +9,10 @@ EQUIV_BUDGET ?= 1800
 # proved for every power-up state (mode replace)
 EQUIV_CLAIM ?= reset
 EQUIV_CLAIM_PLACED = replace
-export EQUIV EQUIV_THREADS EQUIV_BUDGET EQUIV_CLAIM
+# Planted fault: xor turns the netlist's first XOR2x2 into an XNOR2x2, port
+# the output buffer of st_valid[0] into an inverter
+EQUIV_FAULT ?= xor
+export EQUIV EQUIV_THREADS EQUIV_BUDGET EQUIV_CLAIM EQUIV_FAULT
 
 EQUIV_RUN = tools/run_equiv.sh
 EQUIV_FAULT_RUN = tools/run_equiv_fault.sh

@@ -516,7 +516,11 @@ Known limitations
 * The Liberty views come from the flow's own extraction, the SPEF and the
   sign-off slack from the sign-off extraction.
 * Equivalence of the routed netlist with the RTL is proved with ``scan_en``
-  low. The chains are checked by the scan shift test on the routed netlist.
+  low and from the reset (``rst_n`` low for three cycles). The copies of the
+  split clock gates may power up unlike the RTL's one gate, so states before
+  the first reset are not compared; the placed netlist, before the split, is
+  proved for every power-up state. The chains are checked by the scan shift
+  test on the routed netlist.
 
 The RTL is frozen, and the outline is fixed at 157.032 x 195.210 um (core
 152.712 x 190.890 um), as "Leeward-VIU implementation plan" derives it in

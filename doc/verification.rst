@@ -341,7 +341,10 @@ only. The two simulators evaluate the arguments of one stimulus call in
 different orders, so the four-state runs of random traffic drive other stimulus
 than the cycle-based runs with the same seed.
 The equivalence check compares registers freely rather than one to one, so
-reset behaviour rests on the bench and the four-state reset check. A reset
+reset behaviour rests on the bench and the four-state reset check. The routed
+netlist is compared from the reset (``rst_n`` low for three cycles), since
+the copies of the split clock gates may power up unlike the RTL's one gate;
+the placed netlist is compared over every power-up state. A reset
 that reaches some flops before an edge and others after it is not simulated,
 since every simulation resets all flops at one edge. The write port's part of
 it rests on ``make check-write-reset``, which reads the netlist's structure

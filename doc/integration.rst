@@ -10,6 +10,11 @@ north. The block has one clock (``clk``), one reset (``rst_n``) and two modes,
 in "Leeward-VIU implementation plan". These notes give what you need to place,
 connect and close the block in the SoC.
 
+The notes describe release 1.0, commit e1645a2 (tag ``v1.0``), signed off by
+run ``build/signoff/release`` of ``make signoff`` on a clean clone of that
+commit. Its figures are quoted from that run and from the steps that
+``make signoff`` ran after it.
+
 
 Outline and placement
 ---------------------
@@ -65,19 +70,49 @@ of the flow's own extraction. The run stops if a signal port is missing from
 a view. Paths through the register macros rest on the macro's typical-only
 view, so the views are estimates there.
 
-.. list-table:: Port latency table
+.. list-table:: Port latency table of release 1.0, as ``scripts/latency_table.py`` wrote it (``port_latency.rst``) from run ``build/signoff/release`` on commit e1645a2 (SIGNOFF PASS)
    :header-rows: 1
 
    * - Figure
+     - Counted
      - Bound
-     - Measured
-   * - ``store_latency_cycles``, issue to ``st_valid``
+     - Minimum
+     - Maximum
+   * - Store latency (cycles)
+     - from the issue of ``VST`` to ``st_valid`` at the east edge, as section
+       "Stores" of "Leeward-VIU interface" counts it
      - at most 5
-     - 5 in every bench run
-   * - ``load_latency_cycles``, first cycle of ``ld_valid`` to the first
-       instruction that reads the loaded value
+     - 5
+     - 5
+   * - Load latency (cycles)
+     - from the first cycle of ``ld_valid`` to the issue of the first
+       instruction that reads the loaded value, as section "Loads" of
+       "Leeward-VIU interface" counts it
      - at most 4
-     - 1 in every bench run
+     - 1
+     - 1
+   * - Issue timing
+     - slot decision and issue of each hart's queue head, in stage S
+     - one cycle, back to back
+     - no figure of its own; 32 lanes per cycle is the most that can start in
+       one cycle, averaged over every cycle of the segment, so the lanes
+       figure shows it
+     -
+   * - Lanes per cycle
+     - 16-bit lanes started per cycle over the sustained split-mode segment of
+       the ``workload`` run
+     - at least 32
+     - 32
+     - 32
+   * - Multiply-accumulates per cycle
+     - ``VMAC`` element products per cycle over the multiply-accumulate
+       segment of the ``workload`` run
+     - at least 16
+     - 16
+     - 16
+
+The minimum and maximum are taken over the ten bench runs of the sign-off
+run, and each bound is a goal of the sign-off limits.
 
 
 Hand-off folder
@@ -174,9 +209,10 @@ OpenSTA, and each read stops on an error or a warning. A check that cannot run
 fails. ``make handoff-faults`` gives each check of the hand-off and of the
 read-back a broken copy of its input (17 in all, such as a truncated LEF or a
 SPEF without one net), and it passes only when every one of them is stopped
-for its own reason. On the layout signed by run ``build/signoff/closing`` it takes about 5 min.
+for its own reason. It took 156 s in CI on a clean clone of commit e1645a2,
+the commit of release 1.0.
 
-.. list-table:: Read-back checks, with run times on the layout signed by run ``build/signoff/closing`` (commit e1e694c, rebuilt unchanged on commit 8377946)
+.. list-table:: Read-back checks, with run times in ``make signoff`` of release 1.0 (commit e1645a2)
    :header-rows: 1
 
    * - Check
@@ -189,24 +225,24 @@ for its own reason. On the layout signed by run ``build/signoff/closing`` it tak
        routed DEF holds the components and pins that it states, and the
        macro has the die's size and every signal port of the DEF by name,
        direction, layer and shape, with ``VDD`` and ``VSS``
-     - 15 s
+     - 14 s
    * - Liberty, at SS and FF
      - OpenSTA
      - the view holds ``leeward_viu`` in the library of its corner, with
        every port of the routed netlist in the same direction
-     - 12 to 15 s
+     - 15 to 16 s
    * - SDC, both modes at SS and FF
      - OpenSTA
      - the SDC reads on the routed netlist and sources no file, every clock
        is propagated, and ``check_setup`` finds nothing but ``rst_n``
        without an input delay, which ``set_max_delay`` bounds
-     - 35 to 53 s each
+     - 37 to 44 s each
    * - SPEF
      - OpenSTA
      - every net of the routed netlist with a driver and a load is annotated
-     - 59 s
+     - 51 s
 
-All checks take about 4.5 min in one thread. With the flop views as the
+All checks take about 4.3 min in one thread. With the flop views as the
 platform ships them, OpenSTA passes no rising edge through a clock gate whose
 SE is held at 1, so in mode ``shift`` every register behind a gate would be
 left untimed. The checks read a copy of the flop views without the condition
@@ -295,7 +331,7 @@ for setup, 8 ps for hold) comes out of these budgets.
 The block meets hold at FF by +7.0 ps at its worst (``u_operand0``'s
 operand register along a scan path) and by +19.6 ps at the north inputs,
 +21.5 ps at the west inputs and +29.0 ps at the east outputs, in run
-``build/signoff/closing``. Flat timing of the block inside a top level reads a
+``build/signoff/release`` of release 1.0. Flat timing of the block inside a top level reads a
 few picoseconds worse than the block alone, because the top's clock and the
 neighbours' wires add to both sides. Keep at least 7 ps of hold
 margin in the top level's own repair at the block's ports, and time the top
@@ -315,7 +351,7 @@ of its own (``scripts/abstract_top.v``), with the port budgets of the table
 above as the neighbours see them, and compares each port group's worst slack
 with the flat timing of the routed block on the sign-off extraction (``make
 interface-timing``). The neighbours' registers are clocked like the block's
-register nearest the mean arrival. On the layout signed by run ``build/signoff/closing``, mode
+register nearest the mean arrival. On the layout of release 1.0 (run ``build/signoff/release`` of ``make signoff`` on a clean clone of commit e1645a2), mode
 ``func``:
 
 .. list-table:: Worst slack by port group, views against flat (ps)
@@ -386,7 +422,7 @@ The block is timed in both modes at SS and at FF, and the core clock's
 ``clk`` drives one buffer, the root of the block's tree at the core centre,
 through a wire from the south pin. The pin loads the SoC's clock by 18.2 fF
 (Liberty view at SS). The figures below are those of ``make clock-report``
-on the layout signed by run ``build/signoff/closing`` (commit e1e694c, rebuilt unchanged on commit 8377946).
+in ``make signoff`` of release 1.0 (run ``build/signoff/release`` of ``make signoff`` on a clean clone of commit e1645a2).
 
 .. list-table:: Clock arrival at the registers, from ``clk``
    :header-rows: 1

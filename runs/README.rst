@@ -159,3 +159,13 @@ file named in the last column.
      - 0
      - 15,535
      - ``010_closure.rst``
+   * - release 1.0, ``make signoff`` on a clean clone and the release bars
+     - e1645a2
+     - sign-off, SIGNOFF PASS
+     - +14.5 (sign-off, SS)
+     - 0
+     - +7.0 (sign-off, FF)
+     - 26 tracks at global route
+     - 0
+     - 15,535
+     - ``011_release.rst``

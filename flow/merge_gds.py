@@ -38,9 +38,11 @@ if empty:
     sys.exit(1)
 print(f"merge_gds: {len(top.called_cells())} cells under {top.name}")
 
-# Write the top cell and all below it
+# Write the top cell and all below it. The library and structure headers
+# carry no time of writing, so that the same layout gives the same bytes.
 save = pya.SaveLayoutOptions()
 save.format = "GDS2"
+save.gds2_write_timestamps = False
 save.clear_cells()
 save.add_cell(top.cell_index())
 layout.write(out, save)

@@ -19,6 +19,9 @@ SIM = poppy sim
 SIM_RUN = $(CURDIR)/tools/simulate.sh
 EQUIV = eqcheck --config
 
+# Extraction for the block views, the same engine as the sign-off run's
+EXTRACTOR = openroad -exit -no_splash -threads $(THREADS)
+
 # Pictures of a layout, and the GDS merge
 VIEWER = openroad -exit -no_splash -threads $(THREADS)
 GDS_MERGE = klayout -zz -r

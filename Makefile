@@ -124,16 +124,22 @@ $(RESULTS_DIR)/6_final.gds: $(RESULTS_DIR)/6_final.def $(call stamps,flow/merge_
 		-rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(LAYOUT_VIEWS)" -rd gds="$(CELL_LAYOUTS)" \
 		-rd allow_empty='fakeregfile_.*' -rd out=$@)
 
+# Extraction of the routed layout for the block views, as the sign-off run
+# extracts it
+$(RESULTS_DIR)/6_final_views.spef: $(RESULTS_DIR)/6_final.def $(call stamps,flow/extract_views.tcl)
+	$(call run_stage,6_extract_views,$(EXTRACTOR) flow/extract_views.tcl)
+
 # Block views for the top level, one corner a run; the slow run writes the LEF
-ABSTRACT_INPUTS := flow/abstract.tcl flow/settings/synthesis.tcl constraints/abstract.sdc \
-	constraints/core_clock.sdc constraints/derate.sdc
+ABSTRACT_INPUTS := flow/abstract.tcl flow/derate_view.py flow/view_top.tcl scripts/abstract_top.v \
+	flow/settings/synthesis.tcl constraints/abstract.sdc \
+	constraints/core_clock.sdc constraints/boundary.sdc constraints/derate.sdc
 
 .PHONY: abstracts
 
 abstracts: $(RESULTS_DIR)/leeward_viu_ss.lib $(RESULTS_DIR)/leeward_viu_ff.lib
 
-$(RESULTS_DIR)/leeward_viu_%.lib: $(RESULTS_DIR)/6_final.odb $(call stamps,$(ABSTRACT_INPUTS))
-	$(call run_stage,7_abstract_$*,VIEW_CORNER=$* $(PNR) flow/abstract.tcl)
+$(RESULTS_DIR)/leeward_viu_%.lib: $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final_views.spef $(call stamps,$(ABSTRACT_INPUTS))
+	$(call run_stage,7_abstract_$*,VIEW_CORNER=$* VIEW_TIMER="$(TIMER)" $(PNR) flow/abstract.tcl)
 
 $(RESULTS_DIR)/leeward_viu.lef: $(RESULTS_DIR)/leeward_viu_ss.lib
 
@@ -229,7 +235,9 @@ check-latency-table-fault:
 	@echo "latency_table: report without the load latency refused"
 
 # Block views timed at a top level against the flat timing of each port
-# group, and the same on flat tables without west_out, which has to fail
+# group, which fails on a group that reads over 1 ps better or over 10 ps
+# worse than flat timing, and the same on flat tables without west_out,
+# which has to fail
 ABSTRACT_FLAT ?= build/interface_timing
 ABSTRACT_FAULT := build/abstract_correlation_fault
 
@@ -247,6 +255,27 @@ abstract-correlation-fault: $(RESULTS_DIR)/leeward_viu_ss.lib $(RESULTS_DIR)/lee
 	@grep "group west_out missing" $(ABSTRACT_FAULT).log || \
 		{ echo "abstract_correlation: stopped for another reason, see $(ABSTRACT_FAULT).log"; exit 1; }
 	@echo "abstract_correlation: flat tables without west_out refused"
+
+# The same on the views as the model writer gives them, before the derates
+# of flow/derate_view.py, which are the views of release 1.0: their east
+# outputs read better than flat timing and have to fail the window
+ABSTRACT_WINDOW_FAULT := build/abstract_window_fault
+
+.PHONY: abstract-window-fault
+
+abstract-window-fault: $(RESULTS_DIR)/leeward_viu_ss.lib $(RESULTS_DIR)/leeward_viu_ff.lib $(RESULTS_DIR)/6_final.v
+	@rm -rf $(ABSTRACT_WINDOW_FAULT)
+	@mkdir -p $(ABSTRACT_WINDOW_FAULT)/views
+	@for corner in ss ff; do \
+		cp $(RESULTS_DIR)/leeward_viu_$$corner.underated.lib $(ABSTRACT_WINDOW_FAULT)/views/leeward_viu_$$corner.lib || exit 1; \
+	done
+	@if ABSTRACT_UNCREDITED=1 ABSTRACT_OUT=$(ABSTRACT_WINDOW_FAULT)/run scripts/abstract_correlation.sh $(ABSTRACT_WINDOW_FAULT)/views \
+			$(RESULTS_DIR)/6_final.v $(SIGNOFF_RUN)/parasitics $(ABSTRACT_FLAT) > $(ABSTRACT_WINDOW_FAULT).log 2>&1; then \
+		echo "abstract_correlation: the underated views were accepted"; exit 1; \
+	fi
+	@grep "outside the window, .*east_out" $(ABSTRACT_WINDOW_FAULT).log || \
+		{ echo "abstract_correlation: stopped for another reason, see $(ABSTRACT_WINDOW_FAULT).log"; exit 1; }
+	@echo "abstract_correlation: underated views refused"
 
 # Every stage from a clean checkout, the project's layout checks, one whole
 # sign-off run and the hand-off views, at a pinned thread count

@@ -56,11 +56,35 @@ echo "abstract_correlation: flat tables timed on the same extraction"
 rm -rf "$out"
 mkdir -p "$out"
 
+# The register that the flat tables count the port budgets from at each
+# corner, which the views' clock-to-output arcs must name as theirs
+for run in setup_SS:ss hold_FF:ff; do
+    table=$flat/func_${run%%:*}.txt
+    corner=${run#*:}
+    reference=$(sed -n 's/^Reference register //p' "$table")
+    case "$reference" in
+        ""|none) stop "$table names no reference register" ;;
+    esac
+    eval "reference_$corner=\$reference"
+    named=$(head -1 "$views/leeward_viu_$corner.lib" | sed -n 's/.*derated against the clock path shared with \([^ ]*\) .*/\1/p')
+    if [ -z "$named" ]; then
+        [ "${ABSTRACT_UNCREDITED:-0}" = 1 ] || stop "$views/leeward_viu_$corner.lib names no register that its arcs are credited against"
+        echo "abstract_correlation: $views/leeward_viu_$corner.lib names no reference register (views without the derates)"
+    elif [ "$named" != "$reference" ]; then
+        stop "the $corner view is credited against $named, the flat tables count from $reference: rebuild the views"
+    else
+        echo "abstract_correlation: $corner view and flat tables count from $reference"
+    fi
+done
+
 # Measure the reference register's arrival on the flat layout, both corners at once
 echo "abstract_correlation: reference register at SS and FF, two threads each"
 pids=""
 for tag in SS FF; do
+    corner=$(echo "$tag" | tr A-Z a-z)
+    eval "reference=\$reference_$corner"
     ABSTRACT_NETLIST=$netlist ABSTRACT_SPEF=$spefs/$tag.spef ABSTRACT_CORNER=$tag ABSTRACT_PLATFORM=$platform \
+        ABSTRACT_REFERENCE=$reference \
         ABSTRACT_RECORD=$out/reference_$tag.txt \
         "$timer" -no_init -no_splash -threads 2 -exit scripts/port_register_arrival.tcl > "$out/reference_$tag.log" 2>&1 &
     pids="$pids $!"
@@ -125,6 +149,21 @@ report=$out/correlation.txt
     done
 } > "$report"
 cat "$report"
+
+# Hold each group to the window: the views may read worse than flat timing
+# by up to 10 ps, and better by at most 1 ps
+outside=$(awk -v better=1.0 -v worse=10.0 '
+    $1 ~ /^(setup|hold)$/ && NF == 5 {
+        rows++
+        if ($5 > better) { printf "%s %s reads %.1f ps better than flat timing (at most %.1f)\n", $1, $2, $5, better; bad++ }
+        else if ($5 < -worse) { printf "%s %s reads %.1f ps worse than flat timing (at most %.1f)\n", $1, $2, -$5, worse; bad++ }
+    }
+    END { if (rows != 12) printf "the table holds %d rows, not 12\n", rows }' "$report")
+if [ -n "$outside" ]; then
+    echo "$outside" | sed 's/^/abstract_correlation: outside the window, /'
+    stop "$(echo "$outside" | wc -l) groups outside the window of 1 ps better to 10 ps worse than flat timing"
+fi
+echo "abstract_correlation: every group within 1 ps better to 10 ps worse than flat timing"
 
 echo "abstract_correlation: table in $report, worst paths in $out/*.paths.txt, top constraints in $out/top_*.sdc"
 echo "abstract_correlation: done"

@@ -72,6 +72,13 @@ set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]
 set loaded [clock milliseconds]
+
+# The register that the port budgets count from, as the constraints chose it
+set reference none
+if {[info exists ::outside] && [set at [lsearch -exact $::outside -reference_pin]] >= 0} {
+    set reference [get_full_name [lindex $::outside [expr {$at + 1}]]]
+}
+puts "interface_timing: port budgets count from $reference"
 if {$bare > 0.01 * $drivers} { fail "$bare of $drivers drivers have no parasitics in $spef: is it the extraction of this layout?" }
 
 # Sort the cells that launch or capture
@@ -291,6 +298,7 @@ foreach check $checks {
     lappend lines "Interface timing: mode $mode, $check at $tag"
     lappend lines "Layout $database"
     lappend lines "Parasitics $spef"
+    lappend lines "Reference register $reference"
     lappend lines [format "Timed endpoints %d, in more than one group %d (paths from different kinds of start point), worst slack %.1f ps" \
         [dict size $timed] $shared $overall]
     if {$shared} { lappend lines "Endpoints in more than one group: [join [lmap {pair count} $pairs { format "%s %d" $pair $count }] {, }]" }

@@ -39,15 +39,19 @@ set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 
-# Take the register that the budgets count from as the constraints chose it.
-# Asking again would choose anew with the derates, which the constraints
-# apply only after their budgets.
+# Take the register that the flat interface tables count the budgets from,
+# which the constraints chose in that session. The choice falls among many
+# registers within a fraction of a ps of the mean, so a session of another
+# tool may choose another one: name it here, and measure the one given.
 set chosen [array names ::clock_arrival::chosen core_clk,*]
-if {[llength $chosen] != 1} {
-    error "port_register_arrival: the budgets name [llength $chosen] reference registers of core_clk"
+if {[llength $chosen] == 1} {
+    puts "port_register_arrival: this session's constraints chose [get_full_name $::clock_arrival::chosen([lindex $chosen 0])]"
 }
-set pin $::clock_arrival::chosen([lindex $chosen 0])
-set name [get_full_name $pin]
+set name $::env(ABSTRACT_REFERENCE)
+set pin [get_pins -quiet $name]
+if {[llength $pin] != 1} {
+    error "port_register_arrival: no pin $name, the flat tables' reference register"
+}
 
 # Read its early and late arrival of the rising edge
 with_output_to_variable text [list report_arrival -digits 3 $pin]

@@ -3,8 +3,14 @@ Release 1.0
 
 Release 1.0 is commit e1645a2 (tag ``v1.0``). Its layout is the one signed
 by run ``build/signoff/closing`` on commit e1e694c (``010_closure.rst``),
-rebuilt from the committed files: the DEF, GDS and block views came out the
-same, and every figure of the sign-off run below equals the recorded one.
+rebuilt from the committed files: the DEF and the block views came out the
+same bytes, and every figure of the sign-off run below equals the recorded
+one. The GDS did not: the merge of that flow wrote the time of writing into
+the GDS's library and structure headers, so each build of the same layout
+gives another checksum (0d264f7e... in this record and in the manifest
+below; a rebuild of e1645a2 on 2026-12-23 wrote 31aba2b3..., with the same
+DEF). From release 1.0.1 the GDS carries no time of writing
+(``012_release_1_0_1.rst``).
 The commits between e1e694c and e1645a2 add the hand-off views, their
 read-back and ``make signoff``, and change how the equivalence of the routed
 netlist is claimed (below). They change no RTL, constraint or layout script.

@@ -10,9 +10,10 @@ north. The block has one clock (``clk``), one reset (``rst_n``) and two modes,
 in "Leeward-VIU implementation plan". These notes give what you need to place,
 connect and close the block in the SoC.
 
-The notes describe release 1.0, commit e1645a2 (tag ``v1.0``), signed off by
-run ``build/signoff/release`` of ``make signoff`` on a clean clone of that
-commit. Its figures are quoted from that run and from the steps that
+The notes describe release 1.0.1, commit b9864d6 (tag ``v1.0.1``), signed
+off by run ``build/signoff/release`` of ``make signoff`` on a clean clone of
+that commit. Its layout is that of release 1.0 (commit e1645a2); its block
+views, GDS merge and CI are new. Its figures are quoted from that run and from the steps that
 ``make signoff`` ran after it.
 
 
@@ -64,13 +65,31 @@ layout are also committed in ``views/``, and the sign-off run checks that
 they equal the ones just built. Each Liberty view is written in a run of its own
 with only its corner's cell views loaded, so that the FF view holds the fast
 clock-to-output delays that hold at the top level needs. The views are
-written from the clock and the derates of mode ``func`` without the port
-drivers and loads, which the top level sets itself, and from the parasitics
-of the flow's own extraction. The run stops if a signal port is missing from
-a view. Paths through the register macros rest on the macro's typical-only
-view, so the views are estimates there.
+timed on an extraction made as the sign-off run makes it, from the clock and
+the derates of mode ``func``, and every arc carries the block's on-chip
+variation (5% on cells and nets, 10% on the register macros):
 
-.. list-table:: Port latency table of release 1.0, as ``scripts/latency_table.py`` wrote it (``port_latency.rst``) from run ``build/signoff/release`` on commit e1645a2 (SIGNOFF PASS)
+- each clock-to-output arc holds its latest arrival (the SS view's setup
+  arcs) and its earliest (the arcs with an ``sdf_cond``, the FF view's hold
+  arcs), both edges, derated late and early;
+- each setup and hold arc of an input holds the derated margin;
+- each arc takes the credit of the clock path that its register shares with
+  the register from which the port budgets count, as flat timing of the
+  block does;
+- each arc is set so that a top level at the ports' specified boundary (every
+  input, the clock included, driven by a BUFx4, every output loaded by
+  3 fF, and the neighbours clocked like that register) gives the slack of
+  flat timing; what an arc adds for another clock slew or load is the model
+  writer's, derated on the clock-to-output arcs;
+- the clock tree paths are derated late (max) and early (min).
+
+The first line of each view names the register that its arcs count from.
+The run stops if a signal port is missing from a view, or if an arc of the
+model writer is not what the flow expects of it (``flow/derate_view.py``).
+Paths through the register macros rest on the macro's typical-only view, so
+the views are estimates there.
+
+.. list-table:: Port latency table of release 1.0.1, as ``scripts/latency_table.py`` wrote it (``port_latency.rst``) from run ``build/signoff/release`` on commit b9864d6 (SIGNOFF PASS)
    :header-rows: 1
 
    * - Figure
@@ -159,8 +178,8 @@ The SPEF is the sign-off extraction of the signed layout. The block's
 sign-off slack was measured on it, so flat timing at the top level starts
 from the same parasitics. ASAP7 has a single set of extraction rules, so the
 slow and fast extractions are the same file, and one SPEF serves both
-corners. The Liberty views are written from the flow's own extraction, as
-described above.
+corners. The Liberty views are timed on an extraction made the same way,
+as described above.
 
 The project's constraints count each port budget from the mean clock arrival
 at the registers, through procedures of the sign-off command that you do not
@@ -209,10 +228,10 @@ OpenSTA, and each read stops on an error or a warning. A check that cannot run
 fails. ``make handoff-faults`` gives each check of the hand-off and of the
 read-back a broken copy of its input (17 in all, such as a truncated LEF or a
 SPEF without one net), and it passes only when every one of them is stopped
-for its own reason. It took 156 s in CI on a clean clone of commit e1645a2,
-the commit of release 1.0.
+for its own reason. It took 194 s in CI on a clean clone of commit ab9d943,
+whose scripts are those of release 1.0.1.
 
-.. list-table:: Read-back checks, with run times in ``make signoff`` of release 1.0 (commit e1645a2)
+.. list-table:: Read-back checks, with run times in ``make signoff`` of release 1.0.1 (commit b9864d6)
    :header-rows: 1
 
    * - Check
@@ -225,7 +244,7 @@ the commit of release 1.0.
        routed DEF holds the components and pins that it states, and the
        macro has the die's size and every signal port of the DEF by name,
        direction, layer and shape, with ``VDD`` and ``VSS``
-     - 14 s
+     - 17 s
    * - Liberty, at SS and FF
      - OpenSTA
      - the view holds ``leeward_viu`` in the library of its corner, with
@@ -236,11 +255,11 @@ the commit of release 1.0.
      - the SDC reads on the routed netlist and sources no file, every clock
        is propagated, and ``check_setup`` finds nothing but ``rst_n``
        without an input delay, which ``set_max_delay`` bounds
-     - 37 to 44 s each
+     - 35 to 38 s each
    * - SPEF
      - OpenSTA
      - every net of the routed netlist with a driver and a load is annotated
-     - 51 s
+     - 43 s
 
 All checks take about 4.3 min in one thread. With the flop views as the
 platform ships them, OpenSTA passes no rising edge through a clock gate whose
@@ -331,7 +350,7 @@ for setup, 8 ps for hold) comes out of these budgets.
 The block meets hold at FF by +7.0 ps at its worst (``u_operand0``'s
 operand register along a scan path) and by +19.6 ps at the north inputs,
 +21.5 ps at the west inputs and +29.0 ps at the east outputs, in run
-``build/signoff/release`` of release 1.0. Flat timing of the block inside a top level reads a
+``build/signoff/release`` of release 1.0.1. Flat timing of the block inside a top level reads a
 few picoseconds worse than the block alone, because the top's clock and the
 neighbours' wires add to both sides. Keep at least 7 ps of hold
 margin in the top level's own repair at the block's ports, and time the top
@@ -350,60 +369,27 @@ Block views against flat timing
 of its own (``scripts/abstract_top.v``), with the port budgets of the table
 above as the neighbours see them, and compares each port group's worst slack
 with the flat timing of the routed block on the sign-off extraction (``make
-interface-timing``). The neighbours' registers are clocked like the block's
-register nearest the mean arrival. On the layout of release 1.0 (run ``build/signoff/release`` of ``make signoff`` on a clean clone of commit e1645a2), mode
-``func``:
+interface-timing``). The neighbours' registers are clocked like the register
+from which the flat tables count the port budgets, and the check stops if
+the views count from another one. It fails on a group whose views read more
+than 1 ps better than flat timing, or more than 10 ps worse, in setup at SS
+or hold at FF; ``make abstract-window-fault`` shows it failing on the views
+as the model writer gives them, before the derates (those equal the views
+of release 1.0 but for their first line).
 
-.. list-table:: Worst slack by port group, views against flat (ps)
-   :header-rows: 1
+.. include:: correlation_table.rst
 
-   * - Group
-     - Setup at SS, flat
-     - Setup at SS, views
-     - Hold at FF, flat
-     - Hold at FF, views
-   * - north inputs
-     - +94.1
-     - +96.5
-     - +19.6
-     - +16.9
-   * - west inputs
-     - +58.0
-     - +59.3
-     - +21.5
-     - +19.0
-   * - north outputs
-     - +98.9
-     - +94.2
-     - +67.1
-     - +66.9
-   * - east outputs
-     - +37.3
-     - +46.2
-     - +29.0
-     - +34.4
-   * - west output (``ld_ready``)
-     - +150.6
-     - +145.6
-     - +108.2
-     - +108.1
-   * - south (scan and reset)
-     - +38.4
-     - +35.1
-     - +24.3
-     - +23.3
-
-The views agree with flat timing within 5 ps in every group but the east
-outputs, where they read 8.9 ps too good for setup at SS and 5.4 ps too
-good for hold at FF. The cause is the clock-to-output arcs of the views,
-which carry no derate (see the known limitations): flat timing derates the
-register and the output path by 5%, the view does not. The smaller
-differences come from the views' extraction, which is the flow's own, and
-from the common clock path: flat timing credits the part of the tree that a
-launch and a capture share, while the views' checks hold the tree's delay
-with no such credit, so the inputs read up to 2.7 ps worse for hold. Time the top
-flat with the block's SPEF before sign-off, and take the derate of the known
-limitations on the block's instance when you time with the views alone.
+On the views of release 1.0, on the same layout and flat tables, six groups
+fell outside the window: the east outputs read 12.8 ps better than flat
+timing in setup and 7.5 ps in hold, the other outputs and the inputs up to
+6.2 ps better in setup. Their clock-to-output arcs carried no derate, their
+extraction was the flow's own and not the sign-off run's, and they took no
+account of the lumped pin that a top level sees where flat timing sees the
+block's wires. The views of release 1.0.1 set each arc from flat timing at
+the ports' specified boundary, and every group agrees within 0.1 ps. Time
+the top flat with the block's SPEF before sign-off, where its neighbours'
+clocks or its port drivers and loads differ from that boundary (see the
+known limitations).
 
 
 Clock
@@ -422,7 +408,7 @@ The block is timed in both modes at SS and at FF, and the core clock's
 ``clk`` drives one buffer, the root of the block's tree at the core centre,
 through a wire from the south pin. The pin loads the SoC's clock by 18.2 fF
 (Liberty view at SS). The figures below are those of ``make clock-report``
-in ``make signoff`` of release 1.0 (run ``build/signoff/release`` of ``make signoff`` on a clean clone of commit e1645a2).
+in ``make signoff`` of release 1.0.1 (run ``build/signoff/release`` of ``make signoff`` on a clean clone of commit b9864d6), unchanged from release 1.0.
 
 .. list-table:: Clock arrival at the registers, from ``clk``
    :header-rows: 1
@@ -545,12 +531,19 @@ Known limitations
   view has no power data. Power and IR drop are estimates.
 * The sign-off DRC deck ran on 64 of the die's 320 windows, as the sign-off
   command draws them. The other windows were not checked.
-* The clock-to-output arcs of the Liberty views carry no derate, while their
-  setup and hold checks do. Derate the cell's delay arcs at the top level
-  (``set_timing_derate -cell_delay -late 1.05 -early 0.95`` on the block's
-  instance), or the outputs read about 35 ps too good at SS and 15 ps at FF.
-* The Liberty views come from the flow's own extraction, the SPEF and the
-  sign-off slack from the sign-off extraction.
+* The Liberty views carry the block's derates. Do not derate the block's
+  instance again at the top level.
+* The arcs of the Liberty views take the credit of the clock path that each
+  port's register shares with the register from which the port budgets
+  count (up to 35.1 ps at SS and 26.8 ps at FF on this layout), as flat
+  timing of the block does. That credit holds where the neighbours' clocks
+  are balanced to that register's arrival as the budgets assume. A top
+  level whose neighbours are clocked so that none of the block's tree is
+  common to a launch and its capture should take that credit back, or time
+  the block flat with its SPEF.
+* The views give flat timing's slack at the ports' specified boundary: BUFx4
+  drivers, 3 fF loads. Away from it, what an arc adds for slew and load is
+  the model writer's table, derated on the clock-to-output arcs.
 * Equivalence of the routed netlist with the RTL is proved with ``scan_en``
   low and from the reset (``rst_n`` low for three cycles). The copies of the
   split clock gates may power up unlike the RTL's one gate, so states before

@@ -529,8 +529,10 @@ Known limitations
   the block and in its Liberty views, are estimates.
 * Each macro is taken at 1.2 mW in the power and drop analysis, since its
   view has no power data. Power and IR drop are estimates.
-* The sign-off DRC deck ran on 64 of the die's 320 windows, as the sign-off
-  command draws them. The other windows were not checked.
+* The sign-off DRC deck ran on 268 of the die's 320 windows, over the
+  default draw of the sign-off run and 14 further draws, with no marker in a
+  judged rule. The other 52 windows, mostly along the die's top edge and in
+  the two macro rows, were not checked.
 * The Liberty views carry the block's derates. Do not derate the block's
   instance again at the top level.
 * The arcs of the Liberty views take the credit of the clock path that each

@@ -169,3 +169,13 @@ file named in the last column.
      - 0
      - 15,535
      - ``011_release.rst``
+   * - release 1.0.1, views derated to flat timing, same-byte GDS, CI in lanes, DRC draws
+     - b9864d6
+     - sign-off, SIGNOFF PASS
+     - +14.5 (sign-off, SS)
+     - 0
+     - +7.0 (sign-off, FF)
+     - 26 tracks at global route
+     - 0 in 268 windows
+     - 15,535
+     - ``012_release_1_0_1.rst``

@@ -98,6 +98,7 @@ module viu_bank (
   // macro columns
   viu_rf_macro u_col0 (
     .clk          (clk),
+    .scan_en      (scan_en),
     .read_enable  (read_enable),
     .read_addr    (read_addr),
     .read_data    (read_data[63:0]),
@@ -109,6 +110,7 @@ module viu_bank (
 
   viu_rf_macro u_col1 (
     .clk          (clk),
+    .scan_en      (scan_en),
     .read_enable  (read_enable),
     .read_addr    (read_addr),
     .read_data    (read_data[127:64]),
@@ -120,6 +122,7 @@ module viu_bank (
 
   viu_rf_macro u_col2 (
     .clk          (clk),
+    .scan_en      (scan_en),
     .read_enable  (read_enable),
     .read_addr    (read_addr),
     .read_data    (read_data[191:128]),
@@ -131,6 +134,7 @@ module viu_bank (
 
   viu_rf_macro u_col3 (
     .clk          (clk),
+    .scan_en      (scan_en),
     .read_enable  (read_enable),
     .read_addr    (read_addr),
     .read_data    (read_data[255:192]),

@@ -94,7 +94,7 @@ finish: $(RESULTS_DIR)/6_final.odb
 gds: $(RESULTS_DIR)/6_final.gds
 
 $(RESULTS_DIR)/5_1_clock_tree.odb: $(RESULTS_DIR)/4_3_place.odb \
-		$(call stamps,flow/clock_tree.tcl $(CLOCK_SETTINGS) $(LOAD_CORNERS) $(CONSTRAINTS) $(SETUP_REPAIR_HOOK))
+		$(call stamps,flow/clock_tree.tcl flow/scan_restitch.tcl flow/settings/scan.tcl $(CLOCK_SETTINGS) $(LOAD_CORNERS) $(CONSTRAINTS) $(SETUP_REPAIR_HOOK))
 	$(call run_stage,5_1_clock_tree,$(PNR) flow/clock_tree.tcl)
 
 $(RESULTS_DIR)/5_2_global_route.odb: $(RESULTS_DIR)/5_1_clock_tree.odb \

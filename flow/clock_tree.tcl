@@ -16,20 +16,39 @@ set core [$block getCoreArea]
 set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
 set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
 
-# Take the macro clock pins off the clock, so that the tree balances registers alone
+# Take the macro clock gates off the clock, so that the tree balances registers
+# alone. Each macro clock pin is driven by a clock gate of its own.
 set clock_net [[$block findBTerm $clock_port] getNet]
-set macros {}
-foreach iterm [$clock_net getITerms] {
-    set inst [$iterm getInst]
+set macro_gates {}
+foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     if {![regexp $macro_pattern [$inst getName] -> bank column]} {
         error "clock tree: macro [$inst getName] names no bank and column"
     }
-    $iterm disconnect
-    dict set macros [$inst getName] [list $inst [expr {$bank / 2}] [expr {$column / 2}]]
+    foreach pin $macro_clock_pins {
+        set net [[$inst findITerm $pin] getNet]
+        if {$net eq "NULL"} { error "clock tree: [$inst getName]/$pin is not connected" }
+        set gates {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { lappend gates [$iterm getInst] }
+        }
+        set gate [lindex $gates 0]
+        if {[llength $gates] != 1 || ![string match $clock_gate_pattern [[$gate getMaster] getName]]} {
+            error "clock tree: [$inst getName]/$pin is not driven by one clock gate"
+        }
+        if {[llength [$net getITerms]] != 2} {
+            error "clock tree: the gate of [$inst getName]/$pin drives more than the pin"
+        }
+        set clock_pin [$gate findITerm CLK]
+        if {[$clock_pin getNet] ne $clock_net} {
+            error "clock tree: the gate of [$inst getName]/$pin does not take $clock_port"
+        }
+        $clock_pin disconnect
+        dict set macro_gates [$gate getName] [list $gate $inst $pin $bank $column [expr {$bank / 2}] [expr {$column / 2}]]
+    }
 }
-puts "clock tree: [dict size $macros] macros off the clock"
-if {[dict size $macros] != 16} { error "clock tree: [dict size $macros] macros on $clock_port, not 16" }
+puts "clock tree: [dict size $macro_gates] macro clock gates off the clock"
+if {[dict size $macro_gates] != 2 * 16} { error "clock tree: [dict size $macro_gates] macro clock gates on $clock_port, not 32" }
 
 # Halve a gate's registers along the longer side of their spread until each part is small enough
 proc split_registers {registers limit} {
@@ -92,86 +111,157 @@ foreach inst [$block getInsts] {
 detailed_placement
 puts "clock tree: $gates_split clock gates over $clock_gate_split_above registers split, $gate_copies copies added"
 
-# Build the register tree, clock gates as they stand
-clock_tree_synthesis -max_skew $clock_skew_limit -no_gate_clones
-
-# Move the root to the core centre
+# Build the register tree, clock gates as they stand, with its root where the
+# tree puts it
+clock_tree_synthesis -max_skew $clock_skew_limit -no_gate_clones {*}$clock_tree_options
 set roots [lmap iterm [$clock_net getITerms] { $iterm getInst }]
 if {[llength $roots] != 1} { error "clock tree: $clock_port drives [llength $roots] cells, not one root" }
 set root [lindex $roots 0]
-set master [$root getMaster]
-$root setLocation [expr {$centre_x - [$master getWidth] / 2}] [expr {$centre_y - [$master getHeight] / 2}]
-puts "clock tree: root [$root getName] ([$master getName]) at the core centre"
+lassign [$root getLocation] root_x root_y
+puts [format "clock tree: root %s (%s) at (%.2f, %.2f)" [$root getName] [[$root getMaster] getName] \
+    [expr {double($root_x) / $dbu}] [expr {double($root_y) / $dbu}]]
 
-# Put the trunk buffer between the root and the register tree
+# Delay the register tree by a trunk buffer after its root, by what the macro
+# lead needs beyond what the macro branch gives
 set root_net [[$root findITerm Y] getNet]
-set trunk [insert_buffer -buffer_cell $trunk_cell -net [$root_net getName] \
-    -location [list [expr {double($centre_x) / $dbu}] [expr {double($centre_y) / $dbu + 1.0}]] \
-    -buffer_name clock_trunk -net_name clock_trunk]
-set root_net [[$root findITerm Y] getNet]
-
-# Start the macro branch one buffer after the root, which keeps the lead over the leaf-level gates
-set macro_delay [odb::dbInst_create $block [$db findMaster $macro_delay_cell] macro_clock_delay]
-set macro_root_net [odb::dbNet_create $block macro_clock_delayed]
-$macro_root_net setSigType CLOCK
-[$macro_delay findITerm A] connect $root_net
-[$macro_delay findITerm Y] connect $macro_root_net
-$macro_delay setLocation [expr {$centre_x + 2 * $dbu}] [expr {$centre_y - 2 * $dbu}]
-$macro_delay setPlacementStatus PLACED
-
-# Hang each quarter's macros on a driver from the root, one leaf buffer a macro
-set quarters {}
-dict for {name entry} $macros {
-    lassign $entry inst half side
-    dict lappend quarters "$half $side" $inst
+set trunk_names {}
+foreach cell $register_trunk_cells {
+    set trunk [insert_buffer -buffer_cell $cell -net [$root_net getName] \
+        -buffer_name clock_trunk -net_name clock_trunk]
+    lappend trunk_names [get_full_name $trunk]
+    set root_net [[[$block findInst [get_full_name $trunk]] findITerm Y] getNet]
 }
-set branch [list $macro_delay]
-dict for {quarter insts} $quarters {
+puts "clock tree: [llength $trunk_names] trunk buffers after the root: $register_trunk_cells"
+
+# The macro branch: a root of its own on the clock port's net beside the
+# register tree's root, one driver for each quarter's eight gates, part way out
+# to them, and the gates beside their macros' clock pins. It shares only the
+# port's wire with the register tree, so that the lead comes from a short
+# branch, not from a later register tree.
+set macro_root [odb::dbInst_create $block [$db findMaster $macro_root_cell] macro_clock_root]
+set macro_root_net [odb::dbNet_create $block macro_clock_root]
+$macro_root_net setSigType CLOCK
+[$macro_root findITerm A] connect $clock_net
+[$macro_root findITerm Y] connect $macro_root_net
+set macro_root_x [expr {$root_x + [[$root getMaster] getWidth]}]
+set macro_root_y $root_y
+$macro_root setLocation $macro_root_x $macro_root_y
+$macro_root setPlacementStatus PLACED
+set branch [list $macro_root]
+
+# Size the macro clock gates for the macro pins' load
+set gate_master [$db findMaster $macro_gate_cell]
+if {$gate_master eq "NULL"} { error "clock tree: no cell $macro_gate_cell" }
+dict for {name entry} $macro_gates { [lindex $entry 0] swapMaster $gate_master }
+
+# Stand each gate in the channel beside its macro's clock pins, read and write
+# gates side by side
+set quarters {}
+dict for {name entry} $macro_gates {
+    lassign $entry gate inst pin bank column half side
+    set pin_box [[$inst findITerm $pin] getBBox]
+    set box [$inst getBBox]
+    set gap [expr {round($macro_gate_gap * $dbu)}]
+    set width [[$gate getMaster] getWidth]
+    set step [expr {[lsearch $macro_clock_pins $pin] * ($width + $gap)}]
+    if {[$pin_box xMin] > ([$box xMin] + [$box xMax]) / 2} {
+        set x [expr {[$box xMax] + $gap + $step}]
+    } else {
+        set x [expr {[$box xMin] - $width - $gap - $step}]
+    }
+    set y [expr {[$pin_box yMin] - $dbu / 2}]
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    dict lappend quarters "$half $side" $gate
+}
+
+# Hang each quarter's gates on a driver amid them, just inside the macro row,
+# and each half's drivers on a chain of repeaters from the macro root, which
+# splits the long wire to the far macro row
+set drivers {}
+dict for {quarter gates} $quarters {
     lassign $quarter half side
     set driver [odb::dbInst_create $block [$db findMaster [lindex $macro_driver_cells $half]] macro_clock_driver_${half}_$side]
     set driver_net [odb::dbNet_create $block macro_clock_quarter_${half}_$side]
     $driver_net setSigType CLOCK
-    [$driver findITerm A] connect $macro_root_net
     [$driver findITerm Y] connect $driver_net
     lappend branch $driver
     set xs {}
-    foreach inst $insts {
-        regexp $macro_pattern [$inst getName] -> bank column
-        set leaf [odb::dbInst_create $block [$db findMaster $macro_leaf_cell] macro_clock_leaf_${bank}_$column]
-        set leaf_net [odb::dbNet_create $block macro_clock_${bank}_$column]
-        $leaf_net setSigType CLOCK
-        [$leaf findITerm A] connect $driver_net
-        [$leaf findITerm Y] connect $leaf_net
-        foreach pin $macro_clock_pins { [$inst findITerm $pin] connect $leaf_net }
-        lappend branch $leaf
-
-        # Stand the leaf in the channel beside the macro's clock pins
-        set pin_box [[$inst findITerm [lindex $macro_clock_pins 0]] getBBox]
-        set box [$inst getBBox]
-        set gap [expr {round($macro_leaf_gap * $dbu)}]
-        if {[$pin_box xMin] > ([$box xMin] + [$box xMax]) / 2} {
-            set x [expr {[$box xMax] + $gap}]
-        } else {
-            set x [expr {[$box xMin] - [[$leaf getMaster] getWidth] - $gap}]
-        }
-        set y [expr {[$pin_box yMin] - $dbu / 2}]
-        $leaf setLocation $x $y
-        $leaf setPlacementStatus PLACED
+    set ys {}
+    foreach gate $gates {
+        [$gate findITerm CLK] connect $driver_net
+        lassign [$gate getLocation] x y
         lappend xs $x
+        lappend ys $y
     }
-
-    # Stand the driver amid its leaves, just inside the macro row
     set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+    set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
     set offset [expr {round($macro_driver_offset * $dbu)}]
-    $driver setLocation $x [expr {$half ? $y - $offset : $y + $offset}]
+    set y [expr {$y < $centre_y ? $y + $offset : $y - $offset}]
+    $driver setLocation $x $y
     $driver setPlacementStatus PLACED
+    dict lappend drivers $half [list $driver $x $y]
 }
-puts "clock tree: macro branch of [llength $branch] buffers"
+dict for {half entries} $drivers {
+    set xs [lmap entry $entries { lindex $entry 1 }]
+    set ys [lmap entry $entries { lindex $entry 2 }]
+    set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]
+    set repeaters [lindex $macro_half_repeaters $half]
+    set net $macro_root_net
+    for {set index 1} {$index <= $repeaters} {incr index} {
+        set repeater [odb::dbInst_create $block [$db findMaster $macro_repeater_cell] macro_clock_repeater_${half}_$index]
+        set repeater_net [odb::dbNet_create $block macro_clock_repeater_${half}_$index]
+        $repeater_net setSigType CLOCK
+        [$repeater findITerm A] connect $net
+        [$repeater findITerm Y] connect $repeater_net
+        set share [expr {double($index) / ($repeaters + 1)}]
+        $repeater setLocation [expr {round($macro_root_x + $share * ($x - $macro_root_x))}] \
+            [expr {round($macro_root_y + $share * ($y - $macro_root_y))}]
+        $repeater setPlacementStatus PLACED
+        lappend branch $repeater
+        set net $repeater_net
+    }
+    foreach entry $entries { [[lindex $entry 0] findITerm A] connect $net }
+}
+# Give the clock gates' test enables nets of their own from the scan_en port:
+# one for the macro clock gates and one for the others. The gates take the
+# clock before the registers from which the port's budget counts (the macro
+# gates 100 to 250 ps before), and on the registers' scan_en tree, 7 to 9
+# buffers deep for 17,000 scan enables, their test enables missed setup by up
+# to 164 ps. The setup repair that changes a few cells at a time changed none
+# of that tree's buffers, each of which carries hundreds of loads.
+# repair_design below buffers the new nets from the port instead.
+set scan_port_net [[$block findBTerm $scan_enable_port] getNet]
+set scan_box [[lindex [[$block findBTerm $scan_enable_port] getBPins] 0] getBBox]
+set scan_nets {}
+foreach group {macro other} {
+    set scan_buffer [odb::dbInst_create $block [$db findMaster $gate_scan_cell] ${group}_gate_scan_enable]
+    set scan_net [odb::dbNet_create $block ${group}_gate_scan_enable]
+    [$scan_buffer findITerm A] connect $scan_port_net
+    [$scan_buffer findITerm Y] connect $scan_net
+    $scan_buffer setLocation [$scan_box xMin] [expr {max([$scan_box yMin], [$core yMin])}]
+    $scan_buffer setPlacementStatus PLACED
+    dict set scan_nets $group $scan_net
+}
+set gates_moved 0
+foreach inst [$block getInsts] {
+    if {![string match $clock_gate_pattern [[$inst getMaster] getName]]} continue
+    set net [dict get $scan_nets [expr {[dict exists $macro_gates [$inst getName]] ? "macro" : "other"}]]
+    set iterm [$inst findITerm SE]
+    $iterm disconnect
+    $iterm connect $net
+    incr gates_moved
+}
+puts "clock tree: $gates_moved clock gates take the test enable from macro_gate_scan_enable and other_gate_scan_enable"
 
-# Keep the root, trunk and macro branch out of later repairs
-set kept [concat [list [$root getName] [get_full_name $trunk]] [lmap inst $branch { $inst getName }]]
+puts "clock tree: macro branch of [llength $branch] buffers and [dict size $macro_gates] clock gates"
+
+# Keep the macro branch and its gates out of later repairs
+set kept [concat [lmap inst $branch { $inst getName }] [dict keys $macro_gates] $trunk_names]
 set_dont_touch [get_cells $kept]
-set_dont_touch [get_nets [lmap inst [concat $branch [list $root]] { [[$inst findITerm Y] getNet] getName }]]
+set_dont_touch [get_nets [concat [lmap inst $branch { [[$inst findITerm Y] getNet] getName }] \
+    [lmap entry [dict values $macro_gates] { [[[lindex $entry 0] findITerm GCLK] getNet] getName }]]]
 detailed_placement
 
 # Count port budgets from the built tree
@@ -182,12 +272,18 @@ estimate_parasitics -placement
 report_clock_latency -digits 1
 report_clock_skew -digits 1
 
+# Stitch the scan chains anew by leaf clock net, on the timed tree
+source flow/settings/scan.tcl
+source flow/scan_restitch.tcl
+scan_restitch $block $results_dir
+estimate_parasitics -placement
+
 # Repair setup, then hold with the delay cells freed
 repair_design
 source $::env(SETUP_REPAIR_HOOK)
 repair_timing -setup -setup_margin $setup_margin {*}$setup_repair_options
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
+if {$hold_margin ne ""} { repair_timing -hold -hold_margin $hold_margin }
 detailed_placement
 optimize_mirroring
 check_placement -verbose

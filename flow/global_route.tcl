@@ -64,7 +64,7 @@ repair_design
 source $::env(SETUP_REPAIR_HOOK)
 repair_timing -setup -setup_margin $route_setup_margin {*}$setup_repair_options
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $route_hold_margin
+if {$route_hold_margin ne ""} { repair_timing -hold -hold_margin $route_hold_margin }
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports_dir/global_route_congestion.rpt
 

@@ -113,6 +113,90 @@ puts [format "clock_report: %s macro pins %d, mean %.1f ps, latest %.1f ps, spre
 puts [format "clock_report: %s macro lead %.1f ps over the mean pin, %.1f ps over the latest" $corner $lead_mean $lead_worst]
 puts [format "clock_report: %s port registers %d, from %+.1f to %+.1f ps of the mean" $corner [llength $port_offsets] $port_early $port_late]
 
+# Report the tree stage by stage
+# Each cell that a clock net drives is put in a stage: the register tree's
+# root, the macro branch's cells, the tree buffers by their depth below the
+# root, the clock gates, and the registers and macro pins at the leaves. The
+# wire is the arrival at a cell's clock input less its driver's output
+# arrival; the cell is its output arrival less its input arrival.
+proc clock_stage {inst level} {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[string match macro_clock_* $name]} { return "macro branch [regsub {(_\d+)+$} $name {}]" }
+    if {[string match clock_trunk* $name]} { return "trunk" }
+    if {[string match $::clock_gate_pattern $master]} {
+        if {[regexp {u_col\d+\W+u_cg_(read|write)\W} $name]} { return "macro clock gates" }
+        return "clock gates"
+    }
+    if {$level < 0} { return "root" }
+    return "tree buffers, level $level"
+}
+set stage_rows {}
+set stage_order {}
+proc stage_add {stage wire cell out} {
+    global stage_rows stage_order
+    if {![dict exists $stage_rows $stage]} {
+        dict set stage_rows $stage {}
+        lappend stage_order $stage
+    }
+    dict lappend stage_rows $stage [list $wire $cell $out]
+}
+proc walk_clock {net driver_arrival level} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        set in_arrival [arrival [get_pins [$inst getName]/[[$iterm getMTerm] getName]]]
+        set wire [expr {$in_arrival - $driver_arrival}]
+        set gate [string match $::clock_gate_pattern [$master getName]]
+        if {[$master isBlock]} {
+            stage_add "macro pins" $wire 0.0 $in_arrival
+            continue
+        }
+        if {[$master isSequential] && !$gate} {
+            stage_add "register clock pins" $wire 0.0 $in_arrival
+            continue
+        }
+        # A clock gate's enable is data, not clock
+        if {$gate && [[$iterm getMTerm] getName] ne "CLK"} continue
+        set outputs {}
+        foreach out [$inst getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend outputs $out }
+        }
+        if {[llength $outputs] != 1} {
+            error "clock_report: clock cell [$inst getName] drives [llength $outputs] nets"
+        }
+        set out [lindex $outputs 0]
+        set out_arrival [arrival [get_pins [$inst getName]/[[$out getMTerm] getName]]]
+        set stage [clock_stage $inst $level]
+        stage_add $stage $wire [expr {$out_arrival - $in_arrival}] $out_arrival
+        set next $level
+        if {$stage eq "root"} {
+            set next 1
+        } elseif {[string match "tree buffers*" $stage]} {
+            incr next
+        }
+        walk_clock [$out getNet] $out_arrival $next
+    }
+}
+walk_clock $clock_net 0.0 -1
+puts [format "clock_report: %s stage %-32s %6s %8s %8s %8s" $corner "" cells "wire" "cell" "arrival"]
+foreach stage $stage_order {
+    set rows [dict get $stage_rows $stage]
+    set wire [mean [lmap row $rows { lindex $row 0 }]]
+    set cell [mean [lmap row $rows { lindex $row 1 }]]
+    set out [mean [lmap row $rows { lindex $row 2 }]]
+    puts [format "clock_report: %s stage %-32s %6d %8.1f %8.1f %8.1f" $corner $stage [llength $rows] $wire $cell $out]
+}
+set tree_buffers 0
+foreach stage $stage_order {
+    if {$stage in {"macro pins" "register clock pins" "clock gates" "macro clock gates"}} continue
+    incr tree_buffers [llength [dict get $stage_rows $stage]]
+}
+puts [format "clock_report: %s clock buffers %d, clock gates %d, macro clock gates %d" $corner $tree_buffers \
+    [expr {[dict exists $stage_rows "clock gates"] ? [llength [dict get $stage_rows "clock gates"]] : 0}] \
+    [expr {[dict exists $stage_rows "macro clock gates"] ? [llength [dict get $stage_rows "macro clock gates"]] : 0}]]
+
 # Hold the lead at ff to its floor
 if {$corner eq "ff"} {
     set passed [expr {$lead_worst >= $lead_min}]

@@ -166,15 +166,18 @@ puts [format "layout_picture: %-10s %6d logic cells in no unit (clock tree, scan
     other [llength $others]]
 puts "layout_picture: [llength $macros] macros, $logic_cells logic cells"
 
-# The clock root is the one cell on the clock port's net, which the clock tree
-# stage moves to the core centre; the trunk buffer hangs on the root's output
+# The clock root is the register tree's root on the clock port's net, beside
+# the macro branch's own root; the trunk buffers hang on the root's output
 set port [$block findBTerm $clock_port]
 if {$port eq "NULL"} { fail "no port $clock_port, so no clock root" }
 set clock_net [$port getNet]
 if {$clock_net eq "NULL"} { fail "port $clock_port has no net, so no clock root" }
-set roots [lmap iterm [$clock_net getITerms] { $iterm getInst }]
+set roots {}
+foreach iterm [$clock_net getITerms] {
+    if {![string match macro_clock_* [[$iterm getInst] getName]]} { lappend roots [$iterm getInst] }
+}
 if {[llength $roots] != 1} {
-    fail "the net of port $clock_port reaches [llength $roots] cells, not one clock root"
+    fail "the net of port $clock_port reaches [llength $roots] cells beside the macro root, not one clock root"
 }
 set root [lindex $roots 0]
 set trunks {}

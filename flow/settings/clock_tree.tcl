@@ -9,19 +9,34 @@ set clock_gate_pattern ICG*
 set clock_gate_split_above 64
 set clock_gate_group_size 48
 
-# Macro branch: a trunk buffer ahead of the register tree sets the macro lead
-set trunk_cell BUFx8_ASAP7_75t_R
-set macro_driver_cells {BUFx8_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
-set macro_leaf_cell BUFx12f_ASAP7_75t_R
-set macro_delay_cell BUFx12f_ASAP7_75t_R
+# Register tree options
+set clock_tree_options {}
+# Buffers in series after the register tree's root, for the macro lead
+set register_trunk_cells {BUFx3_ASAP7_75t_R BUFx3_ASAP7_75t_R}
+
+# Macro branch: a root of its own on the clock port's net, a driver for each
+# quarter part way out to its gates, and the macro clock gates beside the pins,
+# sized for the 25 fF of a macro clock pin
+set macro_root_cell BUFx16f_ASAP7_75t_SL
+set macro_gate_cell ICGx5_ASAP7_75t_SL
+set macro_driver_cells {BUFx16f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set macro_driver_offset 3.0
-set macro_leaf_gap 1.3
+# Repeaters between the macro root and each half's drivers, south and north
+set macro_half_repeaters {0 1}
+set macro_repeater_cell BUFx24_ASAP7_75t_SL
+set macro_gate_gap 1.3
 set macro_clock_pins {rclk wclk}
+# The clock gates' test enable, on a net of its own from the port
+set scan_enable_port scan_en
+set gate_scan_cell BUFx12f_ASAP7_75t_R
 
 # Lead of the macro clock pins over the mean register arrival at ff, in ps
 set macro_lead_min 60
 
-# Hold repair, with the delay cells that placement bars
+# Hold repair, with the delay cells that placement bars. An empty margin
+# leaves hold to the repair on extracted wires: on placement estimates about
+# 1,000 ends missed hold by more than 20 ps, and 904 of the 944 chains between
+# gated branches that the repair drew met hold without them once routed.
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
-set hold_margin 5
+set hold_margin ""
 set setup_margin 0

@@ -6,9 +6,14 @@ set macro_pin_layer M4
 set layer_adjustments {M2 0.5 M3 0.3 M4-M7 0.15}
 set congestion_iterations 50
 
-# Repair on global routes and extracted wires, in ps
+# Repair on global routes and extracted wires, in ps. Hold is left to the
+# repair on extracted wires (an empty margin skips it on global routes),
+# whose margin just under 0 pads no end that meets hold: with a margin of
+# 1 ps it padded ends against coupling and variation, which no check asks
+# for, and drew about 900 more hold buffers.
 set route_setup_margin 0
-set route_hold_margin 3
+set route_hold_margin ""
+set eco_hold_margin -0.01
 set repair_rounds 3
 
 # Detailed routing

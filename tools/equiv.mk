@@ -16,3 +16,6 @@ export EQUIV EQUIV_THREADS EQUIV_BUDGET EQUIV_CLAIM EQUIV_FAULT
 
 EQUIV_RUN = tools/run_equiv.sh
 EQUIV_FAULT_RUN = tools/run_equiv_fault.sh
+
+# RTL against the RTL of an earlier commit, with the macro model in both
+RTL_EQUIV_RUN = tools/run_rtl_equiv.sh

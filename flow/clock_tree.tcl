@@ -127,7 +127,7 @@ set root_net [[$root findITerm Y] getNet]
 set trunk_names {}
 foreach cell $register_trunk_cells {
     set trunk [insert_buffer -buffer_cell $cell -net [$root_net getName] \
-        -buffer_name clock_trunk -net_name clock_trunk]
+        -buffer_name clock_trunk -net_name clock_trunk_net]
     lappend trunk_names [get_full_name $trunk]
     set root_net [[[$block findInst [get_full_name $trunk]] findITerm Y] getNet]
 }
@@ -139,7 +139,7 @@ puts "clock tree: [llength $trunk_names] trunk buffers after the root: $register
 # port's wire with the register tree, so that the lead comes from a short
 # branch, not from a later register tree.
 set macro_root [odb::dbInst_create $block [$db findMaster $macro_root_cell] macro_clock_root]
-set macro_root_net [odb::dbNet_create $block macro_clock_root]
+set macro_root_net [odb::dbNet_create $block macro_clock_root_out]
 $macro_root_net setSigType CLOCK
 [$macro_root findITerm A] connect $clock_net
 [$macro_root findITerm Y] connect $macro_root_net
@@ -207,15 +207,16 @@ dict for {half entries} $drivers {
     set ys [lmap entry $entries { lindex $entry 2 }]
     set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
     set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]
-    set repeaters [lindex $macro_half_repeaters $half]
+    set shares [lindex $macro_repeater_shares $half]
     set net $macro_root_net
-    for {set index 1} {$index <= $repeaters} {incr index} {
+    set index 0
+    foreach share $shares {
+        incr index
         set repeater [odb::dbInst_create $block [$db findMaster $macro_repeater_cell] macro_clock_repeater_${half}_$index]
-        set repeater_net [odb::dbNet_create $block macro_clock_repeater_${half}_$index]
+        set repeater_net [odb::dbNet_create $block macro_clock_repeater_${half}_${index}_out]
         $repeater_net setSigType CLOCK
         [$repeater findITerm A] connect $net
         [$repeater findITerm Y] connect $repeater_net
-        set share [expr {double($index) / ($repeaters + 1)}]
         $repeater setLocation [expr {round($macro_root_x + $share * ($x - $macro_root_x))}] \
             [expr {round($macro_root_y + $share * ($y - $macro_root_y))}]
         $repeater setPlacementStatus PLACED
@@ -237,7 +238,7 @@ set scan_box [[lindex [[$block findBTerm $scan_enable_port] getBPins] 0] getBBox
 set scan_nets {}
 foreach group {macro other} {
     set scan_buffer [odb::dbInst_create $block [$db findMaster $gate_scan_cell] ${group}_gate_scan_enable]
-    set scan_net [odb::dbNet_create $block ${group}_gate_scan_enable]
+    set scan_net [odb::dbNet_create $block ${group}_gate_scan_enable_out]
     [$scan_buffer findITerm A] connect $scan_port_net
     [$scan_buffer findITerm Y] connect $scan_net
     $scan_buffer setLocation [$scan_box xMin] [expr {max([$scan_box yMin], [$core yMin])}]
@@ -274,9 +275,11 @@ report_clock_skew -digits 1
 
 # Stitch the scan chains anew by leaf clock net, on the timed tree
 source flow/settings/scan.tcl
-source flow/scan_restitch.tcl
-scan_restitch $block $results_dir
-estimate_parasitics -placement
+if {$scan_restitch} {
+    source flow/scan_restitch.tcl
+    scan_restitch $block $results_dir
+    estimate_parasitics -placement
+}
 
 # Repair setup, then hold with the delay cells freed
 repair_design

@@ -10,9 +10,9 @@ set clock_gate_split_above 64
 set clock_gate_group_size 48
 
 # Register tree options
-set clock_tree_options {}
+set clock_tree_options {-buf_list {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} -root_buf BUFx12f_ASAP7_75t_SL}
 # Buffers in series after the register tree's root, for the macro lead
-set register_trunk_cells {BUFx3_ASAP7_75t_R BUFx3_ASAP7_75t_R}
+set register_trunk_cells {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_SL}
 
 # Macro branch: a root of its own on the clock port's net, a driver for each
 # quarter part way out to its gates, and the macro clock gates beside the pins,
@@ -21,9 +21,10 @@ set macro_root_cell BUFx16f_ASAP7_75t_SL
 set macro_gate_cell ICGx5_ASAP7_75t_SL
 set macro_driver_cells {BUFx16f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set macro_driver_offset 3.0
-# Repeaters between the macro root and each half's drivers, south and north
-set macro_half_repeaters {0 1}
-set macro_repeater_cell BUFx24_ASAP7_75t_SL
+# Repeaters between the macro root and each half's drivers, south and north,
+# each at its share of the way from the root to the half's drivers
+set macro_repeater_shares {{} {0.6}}
+set macro_repeater_cell BUFx16f_ASAP7_75t_SL
 set macro_gate_gap 1.3
 set macro_clock_pins {rclk wclk}
 # The clock gates' test enable, on a net of its own from the port

@@ -412,13 +412,39 @@ Signals are routed on M1 to M7. M8 and M9 carry only power.
 Clocking
 --------
 
-One clock tree is built from ``clk``, with its root at the centre of the core.
-The 32 macro clock pins (``rclk`` and ``wclk``) are balanced as their own
-group, at least 60 ps ahead of the registers at FF, which is about 110 ps at
-SS. The lead covers most of the macros' input hold at FF and lengthens the
-SRAM read stage. Hold repair covers the rest, and the channels leave room
-beside the macro pins for it. The registers on port paths stay at the mean
-clock arrival, which is where the port budgets are counted from.
+One clock, ``clk``, enters at the south edge and feeds two trees, each with
+its own root buffer beside the port: the register tree and the macro branch.
+They share only the port's wire.
+
+The 32 macro clock pins (``rclk`` and ``wclk``) each sit behind a clock gate
+of their own, ``u_cg_read`` and ``u_cg_write`` in ``viu_rf_macro``. The read
+gate takes the RA read enable register and the write gate the WB write enable
+register of its column, the registers that also drive ``ren_in`` and
+``wen_in``, and ``scan_en`` opens both. The macro's view charges its clock
+energy on every edge of each clock pin, whatever the enables say, and with
+the enable low a clock edge changes nothing at the macro. A stopped clock
+therefore keeps the read data as a clock edge with ``ren_in`` low did. On
+the workload the read enables are high in 57% of cycles and the write
+enables in 31%, so the gates take about half of the macros' clock energy
+away (plan estimate 53 mW).
+
+The macro branch runs from its root to one driver for each quarter's eight
+gates. The driver stands amid its gates just inside the macro row, and the
+north drivers hang on a repeater halfway up the core, which splits the long
+wire to the far row. The branch's cells are SLVT, and the gates are sized to
+ICGx5 for the 25 fF of a macro clock pin. The gates stand in the channel
+beside their macro's clock pins. The branch is built by hand in the clock
+tree stage and kept out of later repairs.
+
+The macro pins must lead the registers' mean clock arrival by at least 60 ps
+at FF, over the latest macro pin. The lead covers most of the macros' input
+hold at FF and lengthens the SRAM read stage (see Macro clock lead). The north
+macros are the latest: their clock crosses the core from the port, about 190
+um, and the branch's wires cost about 20 ps a segment at either corner. Two
+trunk buffers after the register tree's root make up the rest of the lead.
+The register tree is otherwise as the tree builder makes it, with its root
+where the builder puts it, by the port. The registers on port paths stay at
+the mean clock arrival, which is where the port budgets are counted from.
 
 Clock gates sit behind ``viu_clock_gate`` for each lane column and pipeline
 group, for each hart's accumulators and for the predicate files. A half whose
@@ -429,13 +455,22 @@ Before the tree is built, every gate with more than 64 registers is copied
 into one gate for each group of at most 48 nearby registers, placed at the
 group's centre. Such a gate (the load buffer entries, the operand and store
 registers, the store port's transport and output stages) otherwise clocks
-registers spread over most of the core through a subtree of its own, 63 to
-113 ps deep, that shares only the trunk with its neighbours. Transfers between
-two such subtrees then meet hold by little and draw hold buffers. The copies
-share the enable and the test enable, so the function is unchanged. One
-buffer between the root and the macro drivers keeps the macro lead above 60
-ps at FF with the shallower register tree.
+registers spread over most of the core through a subtree of its own that
+shares little with its neighbours. Transfers between two such subtrees then
+meet hold by little and draw hold buffers. The copies share the enable and
+the test enable, so the function is unchanged.
 
+The clock gates take the clock before the registers from which the
+``scan_en`` budget counts, the macro gates by 100 to 250 ps. Their test
+enables therefore have nets of their own from the port, one for the macro
+gates and one for the others, which the repair buffers. On the registers'
+``scan_en`` tree, 7 to 9 buffers deep for 17,000 scan enables, they missed
+setup by up to 164 ps.
+
+The scan chains are stitched again after the tree, by leaf clock net: the
+flops of one leaf follow each other within a tile, and the leaves of a tile
+run from the latest clock arrival to the earliest, so that a shift path that
+changes leaf within a tile captures no later than it launches.
 
 Power
 -----

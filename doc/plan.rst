@@ -467,10 +467,10 @@ gates and one for the others, which the repair buffers. On the registers'
 ``scan_en`` tree, 7 to 9 buffers deep for 17,000 scan enables, they missed
 setup by up to 164 ps.
 
-The scan chains are stitched again after the tree, by leaf clock net: the
-flops of one leaf follow each other within a tile, and the leaves of a tile
-run from the latest clock arrival to the earliest, so that a shift path that
-changes leaf within a tile captures no later than it launches.
+A second stitch of the scan chains after the tree, by leaf clock net, is
+written (``flow/scan_restitch.tcl``) but off: the netlist it leaves is not
+equivalent to the RTL, for a cause not yet found. The chains are those of the
+stitch after global placement.
 
 Power
 -----

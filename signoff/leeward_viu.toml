@@ -107,6 +107,12 @@ sources.VSS = [
     ["M9", 137.56, 176.96], ["M9", 137.56, 183.36], ["M9", 143.96, 176.96], ["M9", 143.96, 183.36],  # pad at 143.32, 180.81
 ]
 
+# The project's own power goal for release 1.1: the workload at most 110 mW,
+# from 153.4 mW in release 1.0, with the macro clocks gated by their enables
+[[goal]]
+figure = "power_mw"
+max = 110
+
 # Block views for the top level, committed and rebuilt by make abstracts
 [[rebuilt]]
 committed = "views/leeward_viu.lef"

@@ -179,3 +179,13 @@ file named in the last column.
      - 0 in 268 windows
      - 15,535
      - ``012_release_1_0_1.rst``
+   * - gated macro clocks, macro branch of its own, SLVT register tree, hold on extracted wires
+     - 7d5a0ca
+     - routed; sign-off slack and power only
+     - +21.3 (sign-off, SS)
+     - 0
+     - +0.7 (sign-off, FF)
+     - not recorded
+     - not run
+     - not recorded
+     - ``013_power_recovery.rst``

@@ -126,7 +126,10 @@ Run ``trial_h`` (``signoff run --only power,slack`` on the layout of the flow
 at commit 7d5a0ca, 8 threads): power on the workload **98.6 mW** (release
 1.0.1: 153.4 mW; the project's goal: at most 110 mW); setup +21.3 ps at SS
 (release 1.0.1: +14.5), hold +0.7 ps at FF and +2.8 ps at SS, 42 of 42 slack
-items passed. The other checks were not run on this layout. The power by
+items passed. On that run's extraction, ``make interface-timing`` passed and
+``make abstract-correlation`` put every group of the new views within 1 ps
+better to 10 ps worse than flat timing. The other checks were not run on
+this layout. The power by
 class (``scripts/power_breakdown.py``) was not run: it counts the macro clock
 pins as toggling every cycle, which no longer holds.
 

@@ -122,6 +122,7 @@ module viu_slot_checker #(
 
   // per-hart events of this cycle
   wire [1:0]  ev_first;
+  wire [1:0]  ev_reload;
   wire [1:0]  ev_issue;
   wire [1:0]  ev_pass;
   wire [1:0]  ev_config;
@@ -260,6 +261,7 @@ module viu_slot_checker #(
 
       wire start = full_go[h] | half_go[h];
       wire second = second_read & port_free;
+      wire withheld = second_read & ~port_free;
       assign ev_first[h] = start & pair;
       assign ev_issue[h] = (start & ~pair) | second;
       assign ev_pass[h] = pass_on & pass_free;
@@ -300,7 +302,12 @@ module viu_slot_checker #(
                                  {{ENTRIES{1'b0}}, 1'b0, vs1[0], ~vs1[0]};
       wire [B_BITS-1:0] b_pick = forward2 ? {forward2_entry, 2'b00} :
                                  {{ENTRIES{1'b0}}, vs2[0], ~vs2[0]};
-      assign ev_a_select[A_BITS*h +: A_BITS] = a_pick & {A_BITS{(ev_first[h] | ev_issue[h]) & reads_a}};
+      // While a pair's second read is withheld, a load of vs1 that the
+      // slot checker sees reloads the hold register from its entry, so the
+      // first operand is vs1 as of the issue cycle however long the wait.
+      // The half's operand path carries nothing else in these cycles.
+      assign ev_reload[h] = withheld & reads_a & forward1;
+      assign ev_a_select[A_BITS*h +: A_BITS] = a_pick & {A_BITS{(ev_first[h] | ev_issue[h] | ev_reload[h]) & reads_a}};
       assign ev_b_select[B_BITS*h +: B_BITS] = b_pick & {B_BITS{ev_issue[h] & reads_b}};
       assign ev_load_operand[h] = ev_issue[h] & (reads_a | reads_b) & ~store;
 
@@ -476,7 +483,7 @@ module viu_slot_checker #(
       // operand control for RA
       wire [A_BITS-1:0] a_next = ev_a_select[A_BITS*hh +: A_BITS] | ({A_BITS{wide}} & ev_a_select[A_BITS*OTHER +: A_BITS]);
       wire [B_BITS-1:0] b_next = ev_b_select[B_BITS*hh +: B_BITS] | ({B_BITS{wide}} & ev_b_select[B_BITS*OTHER +: B_BITS]);
-      wire        hold_next = ev_first[hh] | (wide & ev_first[OTHER]);
+      wire        hold_next = ev_first[hh] | ev_reload[hh] | (wide & (ev_first[OTHER] | ev_reload[OTHER]));
       wire        operand_next = ev_load_operand[hh] | (wide & ev_load_operand[OTHER]);
       wire        store_next = ev_store[hh] | (wide & ev_store[OTHER]);
       wire [11:0] store_addr_next = other ? head_imm[12*OTHER +: 12] : head_imm[12*hh +: 12];

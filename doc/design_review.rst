@@ -9,9 +9,11 @@ value in the testbench.
 
 A second review of the plan, after the first whole sign-off run, gave R18 to
 R23. Each was first tested on the RTL as it then stood. R18, R19 and R21
-failed there and were fixed in the RTL and the interface. R20, R22 and R23
+failed there and were fixed in the RTL and the interface. R22 and R23
 passed, because the interface and the RTL already settled them, and the
-interface now states the rule in full.
+interface now states the rule in full. R20 passed for second reads withheld
+up to five cycles. With six or more, a load of ``vs1`` could retire unseen
+before the issue cycle, and the RTL and the interface were fixed for it.
 
 .. list-table::
    :header-rows: 1
@@ -171,10 +173,13 @@ interface now states the rule in full.
        the second read took an entry that had retired.
      - serious
      - Each read takes the entry or the macro by the loads known in its own
-       cycle, and the first source is taken again from the entry at issue.
-       The RTL did this already.
+       cycle. The first source is taken again from a live entry at issue, and
+       while the second read is withheld, each load of ``vs1`` reloads the
+       hold register from its entry.
      - ``pairs`` (pairs of one and of two registers against loads from eight
-       cycles before to two after the first read)
+       cycles before to two after the first read) and ``pairloads`` (pairs
+       withheld 1 to 14 cycles against a load of ``vs1``, of ``vs2`` or of
+       the one register named twice in each cycle up to the issue)
    * - R21
      - Hart 1 held one half-width store while hart 0 sent independent
        full-width bundles every cycle. The full-width rule stalled hart 1 in

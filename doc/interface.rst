@@ -550,8 +550,9 @@ A full-width pair holds both halves from its first cycle until it issues, so
 while a load withholds its second read, no instruction of the other hart
 starts, a half-width one included.
 Each read takes a load buffer entry or the macro by the loads known in its own
-read cycle, and the first read's value is replaced by a load of ``vs1`` that
-transfers in the first cycle. A register named as both sources is read twice,
+read cycle. A load of ``vs1`` that transfers in any cycle from the first cycle
+to the one before the issue cycle replaces the first read's value, however
+long the second read waits. A register named as both sources is read twice,
 and both operands then hold the same value.
 
 Multiply passes. A multiply of n passes reads its sources once, in its issue

@@ -233,9 +233,13 @@ Load write slots and forwarding
 Pair reads and loads
    A pair reads its sources in two cycles, and a load can arrive between
    them. Each read therefore takes the entry or the macro by the loads known
-   in its own cycle, and in the issue cycle the first source is taken again
-   from the entry if its load arrived in the first cycle. Both operands then
-   hold the registers as of the issue cycle.
+   in its own cycle, and the first read's value waits in the hold register of
+   its half. In each cycle in which the second read is withheld, a load of
+   ``vs1`` in the port register or a live entry reloads the hold register
+   from that entry. The half's operand path is idle in those cycles. In the
+   issue cycle the first source comes from a live entry of ``vs1`` if there
+   is one, else from the hold register. Both operands then hold the
+   registers as of the issue cycle.
 
 Configuration
    Hart enables change in link order as a beat enters the queues. A disable

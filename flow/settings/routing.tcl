@@ -7,13 +7,12 @@ set layer_adjustments {M2 0.5 M3 0.3 M4-M7 0.15}
 set congestion_iterations 50
 
 # Repair on global routes and extracted wires, in ps. Hold is left to the
-# repair on extracted wires (an empty margin skips it on global routes),
-# whose margin just under 0 pads no end that meets hold: with a margin of
-# 1 ps it padded ends against coupling and variation, which no check asks
-# for, and drew about 900 more hold buffers.
+# repair on extracted wires (an empty margin skips it on global routes).
+# Its margin of 1 ps covers the sign-off extraction, which reads hold at FF
+# up to 0.6 ps worse than the flow's own.
 set route_setup_margin 0
 set route_hold_margin ""
-set eco_hold_margin -0.01
+set eco_hold_margin 1
 set repair_rounds 3
 
 # Detailed routing

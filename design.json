@@ -52,7 +52,8 @@
       "+test=reset",
       "+test=spans",
       "+test=stores",
-      "+test=fullwidth,priority,withheld"
+      "+test=fullwidth,priority,withheld",
+      "+test=pairloads"
     ]
   },
   "spec": "doc/interface.rst",

@@ -2222,6 +2222,106 @@ module leeward_viu_tb;
     end
   endtask
 
+  // loads of the pairloads run and the cycles they were queued for
+  int planned_load [$];
+  int planned_cycle [$];
+
+  // One same-parity pair of hart h whose beat transfers in base. It takes its first read in F = base+2, a
+  // load in each cycle from F on withholds its second read for the given number of cycles, and it issues in
+  // S = F+withheld+1. A load of vs1 (target 0), of vs2 (target 1) or of the register named as both sources
+  // (target 2) transfers in F+offset, for an offset from 0 to withheld. The other loads go to registers that
+  // the pair does not read, every second one to the other hart's register of vs1's number.
+  function automatic void pair_load_case(int hart, bit full, int target, int withheld, int offset, int base,
+                                         int number);
+    int          parity;
+    int          write_parity;
+    int          vs1;
+    int          vs2;
+    int          vd;
+    int          loaded;
+    int          first;
+    logic [47:0] pair;
+    logic [47:0] store;
+
+    // Give vd the parity opposite to the sources when the source load comes in S-1, since a load of vd's
+    // parity there would reserve S as well.
+    parity = number % 2;
+    write_parity = (offset == withheld) ? 1 - parity : parity;
+    vs1 = 4 + parity;
+    vs2 = (target == 2) ? vs1 : 6 + parity;
+    vd = 48 + 2 * (number % 8) + write_parity;
+    loaded = (target == 1) ? vs2 : vs1;
+
+    // queue the pair and a full-width store of its result
+    pair = stim.slot_ins(target == 2 ? OP_VADD : OP_VSUB, full, vd, vs1, vs2, 0, '0);
+    store = stim.store(1, vd, number % 4096);
+    if (hart == 0) begin
+      stim.send(pair, EMPTY, base, 3 + withheld, -1);
+      stim.send(store, EMPTY, base + 1);
+    end else begin
+      stim.send(EMPTY, pair, base, -1, 3 + withheld);
+      stim.send(EMPTY, store, base + 1);
+    end
+
+    // queue one load a cycle from F to S-1, those up to S-2 of vd's parity
+    first = base + 2;
+    for (int k = 0; k <= withheld; k++) begin
+      int position;
+      if (k == offset)
+        position = stim.load(hart, loaded, stim.random512(), first + k);
+      else if (k == withheld)
+        continue;
+      else if (k % 2 == 0)
+        position = stim.load(hart, 16 + 2 * k + write_parity, stim.random512(), first + k);
+      else
+        position = stim.load(1 - hart, 2 * (vs1 / 2) + write_parity, stim.random512(), first + k);
+      planned_load.push_back(position);
+      planned_cycle.push_back(first + k);
+    end
+  endfunction
+
+  // Same-parity pairs whose second read is withheld 1 to 14 cycles, with a load of a source in each cycle
+  // from the first read to the one before the issue. Each case starts once the store of the one before has
+  // issued, so that every expected issue cycle counts from an empty queue.
+  task automatic test_pairloads();
+    string sources [3] = '{"vs1", "vs2", "the register named as both sources"};
+    int    number;
+    int    base;
+
+    fill_registers(6);
+    number = 0;
+    for (int hart = 0; hart < 2; hart++)
+      for (int full = 0; full < 2; full++)
+        for (int target = 0; target < 3; target++) begin
+          settle();
+          $display("bench: cycle %0d, pairs of hart %0d at %s width withheld 1 to 14 cycles, loads of %s", cycle,
+                   hart, full ? "full" : "half", sources[target]);
+
+          // queue the cases of every withholding and load cycle
+          planned_load.delete();
+          planned_cycle.delete();
+          base = cycle + 4;
+          for (int withheld = 1; withheld <= 14; withheld++)
+            for (int offset = 0; offset <= withheld; offset++) begin
+              pair_load_case(hart, full, target, withheld, offset, base, number);
+              base += withheld + 10;
+              number++;
+            end
+          settle(base - cycle + 100);
+
+          // check that every load transferred in its planned cycle
+          foreach (planned_load[k])
+            if (stim.loads[planned_load[k]].transfer != planned_cycle[k]) begin
+              fail($sformatf("load of hart %0d v%0d planned for cycle %0d transferred in cycle %0d",
+                             stim.loads[planned_load[k]].hart, stim.loads[planned_load[k]].index, planned_cycle[k],
+                             stim.loads[planned_load[k]].transfer));
+              break;
+            end
+          checks++;
+        end
+    $display("bench: cycle %0d, %0d pairs stored", cycle, number);
+  endtask
+
   // Issue priority between the harts, from hart 0 after each reset. Expected cycles count from each
   // beat's transfer.
   task automatic test_priority();
@@ -2515,6 +2615,7 @@ module leeward_viu_tb;
       "overtake":  test_overtake();
       "bursts":    test_bursts();
       "pairs":     test_pairs();
+      "pairloads": test_pairloads();
       "priority":  test_priority();
       "withheld":  test_withheld();
       "enables":   test_enables();

@@ -39,7 +39,8 @@ runs="+test=workload
 +test=reset
 +test=spans
 +test=stores
-+test=fullwidth,priority,withheld"
++test=fullwidth,priority,withheld
++test=pairloads"
 period=+period_ns=0.909
 
 passed=0

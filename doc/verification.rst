@@ -93,6 +93,14 @@ judged, and how many half-width starts a withheld full-width pair held off.
        ``VMUL``) against a load of either source from eight cycles before to
        two after the first read, with the second read withheld for one and
        for two cycles
+   * - ``pairloads``
+     - same-parity pairs (``VSUB`` of two registers, ``VADD`` of one register
+       named twice) of either hart at half and full width, whose second read
+       is withheld 1 to 14 cycles by loads of other registers, with one load
+       of ``vs1``, of ``vs2`` or of the one register in a cycle from the
+       first read to the one before the issue, 1,428 pairs in all. Each
+       result is stored at full width, and every load is checked to have
+       transferred in its planned cycle
    * - ``priority``
      - the first conflict after reset, a half-width store against a stream
        of full-width instructions of the other hart, two full-width streams,
@@ -114,10 +122,10 @@ judged, and how many half-width starts a withheld full-width pair held off.
 
 The sign-off command takes at most twelve runs, so a run can name several
 tests (``+test=loads,bursts``), which run in turn with a reset between them.
-Sign-off and ``tests/run_bench.sh`` take ten runs: ``workload``, ``random``
-with seeds 1 and 2, ``loads,bursts``, ``multiply,overtake,pairs``,
-``config,enables``, ``reset``, ``spans``, ``stores`` and
-``fullwidth,priority,withheld``.
+Sign-off and ``tests/run_bench.sh`` take eleven runs: ``workload``,
+``random`` with seeds 1 and 2, ``loads,bursts``, ``multiply,overtake,pairs``,
+``config,enables``, ``reset``, ``spans``, ``stores``,
+``fullwidth,priority,withheld`` and ``pairloads``.
 
 The four-state runs of the bench (``tests/run_bench.sh --four-state``) also
 evaluate the assertion in each bank that a lane write and a load write never
@@ -149,6 +157,13 @@ seen to fail on a bad design:
      - a copy whose second read ignores a load of ``vs1`` in the first read
        cycle
      - wrong store data of the pair's destination
+   * - ``pairloads``
+     - the RTL before the hold register is reloaded during a withheld second
+       read, and a copy with that reload removed
+     - wrong store data of the first pair withheld six cycles with a load of
+       ``vs1`` in its first cycle. On the earlier RTL exactly the 360 pairs
+       with a load of ``vs1`` (or of the one register) from the first cycle
+       to seven before the issue failed, and no load of ``vs2``
    * - ``priority``
      - the RTL before the new issue rules, and a copy that passes the
        priority on every full-width start
@@ -352,3 +367,9 @@ and does not time the asserting edge. In four
 states, an unknown clock-gate enable at power-up still clocks the gated flops,
 so the power-up phase of the reset check alone cannot show a gate that ignores
 the reset. The second phase, a reset of an idle pipeline, shows it.
+``pairloads`` gives each pair one load of a source and uses only ``VADD``
+and ``VSUB`` in 32x16. Two loads of ``vs1`` within one withheld second read,
+where the younger must win, loads of both sources of one pair, multiplies and
+compares as pairs, and traffic of the other hart beside a withheld half-width
+pair are not in it. The other hart's register of the same number is loaded
+beside the pair only in every second cycle of the wait.

@@ -31,3 +31,7 @@ set_dont_use [lsearch -all -inline -not $dont_use_cells SDF*]
 source $platform_dir/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.5e-1
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.5e-1
+
+# Time the reset's assertion through the synchronizer's clear arcs, which the
+# timer skips by default, so that its bound to the gated outputs is repaired
+set sta_preset_clear_arcs_enabled 1

@@ -164,6 +164,25 @@ SIGNOFF_RUN ?= build/signoff/closing
 interface-timing: $(RESULTS_DIR)/6_final.odb
 	PNR="$(PNR)" scripts/interface_timing.sh $< $(SIGNOFF_RUN)/parasitics $(SIGNOFF_RUN)/timing
 
+# Delay from rst_n falling to the gated ready and valid outputs, at ss on the
+# same sign-off run's extraction
+RESET_SPEF ?= $(SIGNOFF_RUN)/parasitics/SS.spef
+
+.PHONY: reset-delay reset-delay-fault
+
+reset-delay: $(RESULTS_DIR)/6_final.odb
+	@mkdir -p build/reset_delay
+	RESET_DB=$< RESET_SPEF=$(RESET_SPEF) RESET_PLATFORM=$(PLATFORM_DIR) $(PNR) scripts/reset_output_delay.tcl > build/reset_delay/reset_delay.log 2>&1; \
+		status=$$?; grep "^reset_output_delay:" build/reset_delay/reset_delay.log; \
+		grep -q "^reset_output_delay: PASS" build/reset_delay/reset_delay.log && [ $$status -eq 0 ]
+
+# The same with the bound cut to 400 ps, which every output misses
+reset-delay-fault: $(RESULTS_DIR)/6_final.odb
+	@mkdir -p build/reset_delay
+	RESET_DB=$< RESET_SPEF=$(RESET_SPEF) RESET_PLATFORM=$(PLATFORM_DIR) RESET_BOUND=400 $(PNR) scripts/reset_output_delay.tcl > build/reset_delay/fault.log 2>&1; \
+		grep "^reset_output_delay:" build/reset_delay/fault.log; \
+		grep -q "^reset_output_delay: FAIL, an output misses its bound" build/reset_delay/fault.log
+
 # Chains of hold buffers by launch and capture, at ff on the extraction of
 # the same sign-off run
 HOLD_DB ?= $(RESULTS_DIR)/6_final.odb
@@ -291,7 +310,7 @@ signoff:
 	@mkdir -p $(dir $(SIGNOFF_OUT))
 	signoff run signoff/leeward_viu.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1; \
 		status=$$?; tail -3 $(SIGNOFF_OUT).log; [ $$status -eq 0 ]
-	$(MAKE) interface-timing hold-chains SIGNOFF_RUN=$(SIGNOFF_OUT)
+	$(MAKE) interface-timing reset-delay hold-chains SIGNOFF_RUN=$(SIGNOFF_OUT)
 	$(MAKE) abstract-correlation SIGNOFF_RUN=$(SIGNOFF_OUT)
 	$(MAKE) handoff check-views SIGNOFF_RUN=$(SIGNOFF_OUT)
 	@scripts/signoff_verdict.py $(SIGNOFF_OUT) $(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/6_final.gds | tail -1

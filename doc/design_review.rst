@@ -71,7 +71,9 @@ before the issue cycle, and the RTL and the interface were fixed for it.
        a beat and a load were taken and lost while a store left.
      - serious
      - ``bnd_ready``, ``ld_ready`` and ``st_valid`` are gated after their
-       registers by the synchronizer output, which asserts at once.
+       registers by the synchronizer output, which asserts at once. They fall
+       within 467.4 ps at SS, so the stop holds at an edge at least that long,
+       plus the neighbour's input setup time, after the fall.
      - ``reset``
    * - R7
      - Flops behind functional clock gates saw no edge during reset, and the

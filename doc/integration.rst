@@ -460,19 +460,28 @@ capture, drop ``scan_en`` and pulse the core clock, with ``rst_n`` high.
 Reset
 -----
 
-``rst_n`` is active low. Its assertion is asynchronous and can arrive at any
-time, and its release may also be asynchronous to ``clk``, because the block
-synchronizes it in two stages.
+``rst_n`` is active low. Its assertion is asynchronous, and its release may
+also be asynchronous to ``clk``, because the block synchronizes it in two
+stages.
 
-From the moment ``rst_n`` falls, ``bnd_ready``, ``ld_ready`` and
-``st_valid`` are low, and no beat, load or store completes at the next edge.
-A beat or load that the block took before reset, and a store that had not yet
-left, are lost. The block stays in reset until the second rising edge of
-``clk`` after ``rst_n`` rises. ``clk`` need not run while ``rst_n`` is low,
-but it must run for the block to leave reset. In the first cycle after reset
-``bnd_ready`` and ``ld_ready`` are high. Vector register contents survive
-reset, except for a register whose write was in flight. The full list of
-reset values is in section "Reset" of the interface.
+When ``rst_n`` falls, ``bnd_ready``, ``ld_ready`` and ``st_valid`` fall
+asynchronously, within 467.4 ps at SS (``make reset-delay`` on run
+``build/signoff/release`` of release 1.1, which also checks each output
+against the bound of one period less its output budget). No beat, load or
+store completes at an edge of ``clk`` that comes at least that long, plus the
+neighbour's input setup time, after the fall. No logic in the block can stop a
+transfer at an edge closer to the fall. A neighbour that keeps running through
+a reset of the block alone must therefore get the fall of ``rst_n`` from the
+SoC's reset controller at least that long before an edge of ``clk``, or be
+reset with the block. A beat or load that the block took before reset, and a
+store that had not yet left, are lost. The block stays in reset until the
+second rising edge of ``clk`` after ``rst_n`` rises. ``clk`` need not run
+while ``rst_n`` is low, but the store and status outputs then keep their
+earlier values until its first rising edge, and it must run for the block to
+leave reset. In the first cycle after reset ``bnd_ready`` and ``ld_ready`` are
+high. Vector register contents survive reset, except for a register whose
+write was in flight. The full list of reset values is in section "Reset" of
+the interface.
 
 
 Load port

@@ -435,8 +435,10 @@ Accumulators
 Each lane holds one 40-bit signed accumulator for each hart. They are zero after
 reset. ``VMAC`` adds P, sign-extended to 40 bits, to the accumulator of the
 element's lane; in 64x8 both byte elements of a lane add into its accumulator,
-and in 16x32 element k uses the accumulator of lane 2k. Sums wrap at 40 bits.
-With ``clear`` set, the first product of the instruction in each lane replaces
+and in 16x32 element k uses the accumulator of lane 2k. Sums wrap at 40 bits
+whatever the saturation bit, and saturation applies to the element that
+``VACC`` writes. A ``VMAC`` or ``VACC`` sees the sums of every earlier
+``VMAC`` of its hart, with no wait. With ``clear`` set, the first product of the instruction in each lane replaces
 the accumulator instead. Only the lanes of the instruction's width and the
 issuing hart's accumulators change, and the predicate does not gate them.
 
@@ -500,7 +502,9 @@ Link and queues
 
 A beat that transfers in cycle A is held in the link register in cycle A+1 and
 enters the queues at the end of A+1. Its slots can issue from cycle A+2 on.
-Each hart has a queue of four entries.
+Each hart has a queue of four entries. An entry leaves its queue at the end
+of its issue cycle (a pair's second cycle, a multiply's pass 0, a packet's
+issue cycle), so ``q`` in cycle C counts the entry that issues in C.
 
 ``bnd_ready`` is registered. With ``q`` the entries of a hart's queue in cycle
 C and ``l`` its valid slot in the link register in cycle C (0 or 1),
@@ -517,8 +521,8 @@ these hold:
 
 * Its sources are ready. A vector source written by an earlier instruction of
   the same hart is ready six cycles after that writer issued (after its last
-  pass). A predicate named by ``pred`` is ready two cycles after the compare
-  that writes it issued.
+  pass). The predicate named by ``pred`` of an instruction that writes ``vd``
+  is ready two cycles after the compare that writes it issued.
 * Its halves are free. In split mode hart 0 uses the low half and hart 1 the
   high half. A full-width instruction uses both, and waits until the other hart
   has no pass or second read pending. The width bit counts for every
@@ -751,13 +755,22 @@ Where requests meet
 Reset
 -----
 
-``rst_n`` falling asserts the synchronized reset at once. It gates
-``bnd_ready``, ``ld_ready`` and ``st_valid`` low in the same cycle, so no beat,
-load or store transfers at the first edge after ``rst_n`` falls, and every flop
-takes its reset value at that edge. While ``rst_n`` is low and for two edges
-after it rises, the block is in reset. The first cycle after reset is the cycle
-that follows the second rising edge of ``clk`` with ``rst_n`` high, and
-``bnd_ready`` and ``ld_ready`` are high in it.
+``rst_n`` falling asserts the synchronized reset at once, without an edge of
+``clk``. The synchronized reset gates ``bnd_ready``, ``ld_ready`` and
+``st_valid``, so these three outputs fall asynchronously, within D = 467.4 ps
+of ``rst_n`` falling (sign-off timing at SS of release 1.1, ``make
+reset-delay``). No beat, load or store transfers at an edge that comes at
+least D plus the neighbour's input setup time after the fall. At an edge
+closer to the fall, the neighbour can sample a ready or valid that is still
+high or is changing. Every flop takes its reset value at the first edge that
+the fall reaches in time, at the latest at the edge after it. While ``rst_n``
+is low and for two edges after it rises, the block is in reset. The first
+cycle after reset is the cycle that follows the second rising edge of ``clk``
+with ``rst_n`` high, and ``bnd_ready`` and ``ld_ready`` are high in it.
+
+The other outputs come from registers with a synchronous reset. They keep
+their earlier values, which are unknown at power-up, until the first rising
+edge of ``clk`` after ``rst_n`` falls, and take their reset values at it.
 
 .. list-table::
    :header-rows: 1
@@ -765,15 +778,18 @@ that follows the second rising edge of ``clk`` with ``rst_n`` high, and
    * - Port or state
      - During reset and after it
    * - ``bnd_ready``, ``ld_ready``
-     - low during reset, high in the first cycle after it
+     - low within D of ``rst_n`` falling, high in the first cycle after reset
    * - ``st_valid``
-     - low
+     - low within D of ``rst_n`` falling
    * - ``st_addr``, ``st_data``
-     - zero
+     - earlier values until the first rising edge of ``clk`` after ``rst_n``
+       falls, zero from it
    * - ``sts_issue``, ``sts_busy``, ``sts_error``
-     - zero
+     - earlier values until the first rising edge of ``clk`` after ``rst_n``
+       falls, zero from it
    * - ``sts_hart_en``
-     - both ones
+     - earlier values until the first rising edge of ``clk`` after ``rst_n``
+       falls, both ones from it
    * - queues, link register, scoreboard, load buffer, pending passes
      - empty; a beat or load taken before reset is lost
    * - configuration

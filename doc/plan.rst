@@ -331,8 +331,12 @@ because no ASAP7 scan flop has an asynchronous reset.
 
 Because the synchronous reset acts only at the next edge, ``bnd_ready``,
 ``ld_ready`` and ``st_valid`` are gated after their registers by the
-synchronizer's output, which asserts at once. No transfer can therefore
-complete at the first edge after ``rst_n`` falls. Every functional clock gate
+synchronizer's output, which asserts at once. They fall within 467.4 ps of
+``rst_n`` at SS, so no transfer completes at an edge that comes at least that
+long, plus the neighbour's input setup time, after the fall. An edge closer
+to the fall cannot be stopped by any logic, and the SoC's reset controller
+must keep the fall that far from the edge (section "Reset" of the
+integration notes). Every functional clock gate
 has its enable ORed with the synchronized reset. Gated flops such as the
 accumulators and the predicate files then also see the reset edges. The SRAM
 contents are not reset. The reset values and the outcome for a write in
@@ -434,8 +438,8 @@ away (plan estimate 53 mW).
 
 The macro branch runs from its root to one driver for each quarter's eight
 gates. The driver stands amid its gates just inside the macro row, and the
-north drivers hang on a repeater halfway up the core, which splits the long
-wire to the far row. The branch's cells are SLVT, and the gates are sized to
+north drivers hang on a repeater 0.6 of the way from the root to them, which
+splits the long wire to the far row. The branch's cells are SLVT, and the gates are sized to
 ICGx5 for the 25 fF of a macro clock pin. The gates stand in the channel
 beside their macro's clock pins. The branch is built by hand in the clock
 tree stage and kept out of later repairs.
@@ -444,8 +448,9 @@ The macro pins must lead the registers' mean clock arrival by at least 60 ps
 at FF, over the latest macro pin. The lead covers most of the macros' input
 hold at FF and lengthens the SRAM read stage (see Macro clock lead). The north
 macros are the latest: their clock crosses the core from the port, about 190
-um, and the branch's wires cost about 20 ps a segment at either corner. Two
-trunk buffers after the register tree's root make up the rest of the lead.
+um, and the branch's wires cost about 20 ps a segment at either corner. Five
+trunk buffers (BUFx2, SLVT) after the register tree's root make up the rest
+of the lead.
 The register tree is otherwise as the tree builder makes it, with its root
 where the builder puts it, by the port. The registers on port paths stay at
 the mean clock arrival, which is where the port budgets are counted from.

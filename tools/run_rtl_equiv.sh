@@ -4,9 +4,10 @@
 #
 # usage: tools/run_rtl_equiv.sh COMMIT WORK_DIR [PATCH]
 #
-# The earlier RTL is written as the reference (gatesyn ref); this tree's RTL,
-# with PATCH applied to a copy if given, is synthesized with the same model
-# and proved against it (eqcheck). The macro model stands in for the macro's
+# The earlier RTL, with RTL_EQUIV_GOLDEN_PATCH applied if set, is written as
+# the reference (gatesyn ref); this tree's RTL, with PATCH applied to a copy
+# if given, is synthesized with the same model and proved against it
+# (eqcheck). The macro model stands in for the macro's
 # box, since a box is compared at its pins and a gated clock pin differs
 # there by design. Claim: mode replace (every power-up state), scan_en held
 # at 0, clock gates read as enables, and the model's x on a read of the word
@@ -65,6 +66,13 @@ done
 rm -rf "$work"
 mkdir -p "$work/golden" "$work/candidate" "$work/check/in"
 git archive "$commit" rtl | tar -x -C "$work/golden"
+golden_patch=${RTL_EQUIV_GOLDEN_PATCH:-}
+if [ -n "$golden_patch" ]; then
+    [ -f "$golden_patch" ] || fail "no patch $golden_patch"
+    patch_path=$(realpath "$golden_patch")
+    (cd "$work/golden" && patch -s -p1 < "$patch_path") || fail "the golden patch does not apply"
+    echo "rtl_equiv: golden patched with $golden_patch"
+fi
 cp -r rtl "$work/candidate/"
 if [ -n "$patch_file" ]; then
     [ -f "$patch_file" ] || fail "no patch $patch_file"

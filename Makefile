@@ -442,18 +442,20 @@ $(EQUIV_DIR)/netlists/%.v: $(RESULTS_DIR)/%.odb scripts/write_netlist.tcl
 	@mkdir -p $(@D)
 	NETLIST_DB=$< NETLIST_OUT=$@ $(PNR) scripts/write_netlist.tcl
 
-# The RTL against that of release 1.0 (commit e1645a2) at the ports, the
-# macro clocks' gates included; it has to fail on a copy whose read clock
+# The RTL against that of release 1.0 (commit e1645a2) with the pair hold
+# register's reload applied, at the ports, so that the macro clocks' gates
+# are proved to change nothing; it has to fail on a copy whose read clock
 # gate takes the write enable
 RTL_EQUIV_BASE ?= e1645a2
+RTL_EQUIV_BASE_PATCH ?= tests/cases/pair_hold_reload.patch
 RTL_EQUIV_FAULT ?= tests/cases/macro_read_gate_on_write_enable.patch
 .PHONY: equiv-rtl equiv-rtl-fault
 
 equiv-rtl: $(RESULTS_DIR)/0_setup.done
-	$(RTL_EQUIV_RUN) $(RTL_EQUIV_BASE) $(EQUIV_DIR)/rtl_release
+	RTL_EQUIV_GOLDEN_PATCH=$(RTL_EQUIV_BASE_PATCH) $(RTL_EQUIV_RUN) $(RTL_EQUIV_BASE) $(EQUIV_DIR)/rtl_release
 
 equiv-rtl-fault: $(RESULTS_DIR)/0_setup.done
-	@$(RTL_EQUIV_RUN) $(RTL_EQUIV_BASE) $(EQUIV_DIR)/rtl_release_fault $(RTL_EQUIV_FAULT); status=$$?; \
+	@RTL_EQUIV_GOLDEN_PATCH=$(RTL_EQUIV_BASE_PATCH) $(RTL_EQUIV_RUN) $(RTL_EQUIV_BASE) $(EQUIV_DIR)/rtl_release_fault $(RTL_EQUIV_FAULT); status=$$?; \
 	if [ $$status -eq 1 ]; then echo "equiv-rtl-fault: PASS, the changed read gate is not equivalent"; \
 	else echo "equiv-rtl-fault: FAIL, the check ended with $$status on the changed read gate"; exit 1; fi
 

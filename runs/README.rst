@@ -189,3 +189,23 @@ file named in the last column.
      - not run
      - not recorded
      - ``013_power_recovery.rst``
+   * - pair hold register reload, hold margin 1 ps, sign-off record renewed
+     - bc8754a
+     - routed; sign-off slack, power, placement, routing and size
+     - +24.7 (sign-off, SS)
+     - 0
+     - +6.5 (sign-off, FF)
+     - not recorded
+     - not run
+     - 15,267
+     - ``014_release_1_1.rst``
+   * - release 1.1, reset assertion timed through the clear arcs, ``make signoff`` on a clean clone
+     - b808c3a
+     - sign-off, SIGNOFF PASS
+     - +25.2 (sign-off, SS)
+     - 0
+     - +7.2 (sign-off, FF)
+     - 26 tracks at global route
+     - 0 in 192 windows
+     - 15,296
+     - ``014_release_1_1.rst``

@@ -10,11 +10,11 @@ north. The block has one clock (``clk``), one reset (``rst_n``) and two modes,
 in "Leeward-VIU implementation plan". These notes give what you need to place,
 connect and close the block in the SoC.
 
-The notes describe release 1.0.1, commit b9864d6 (tag ``v1.0.1``), signed
-off by run ``build/signoff/release`` of ``make signoff`` on a clean clone of
-that commit. Its layout is that of release 1.0 (commit e1645a2); its block
-views, GDS merge and CI are new. Its figures are quoted from that run and from the steps that
-``make signoff`` ran after it.
+The notes describe release 1.1, commit b808c3a (tag ``v1.1``), signed off
+by run ``build/signoff/release`` of ``make signoff`` on a clean clone of that
+commit. Its layout is new, on the frozen outline of release 1.0. Its figures
+are quoted from that run and from the steps that ``make signoff`` ran after
+it.
 
 
 Outline and placement
@@ -89,7 +89,7 @@ model writer is not what the flow expects of it (``flow/derate_view.py``).
 Paths through the register macros rest on the macro's typical-only view, so
 the views are estimates there.
 
-.. list-table:: Port latency table of release 1.0.1, as ``scripts/latency_table.py`` wrote it (``port_latency.rst``) from run ``build/signoff/release`` on commit b9864d6 (SIGNOFF PASS)
+.. list-table:: Port latency table of release 1.1, as ``scripts/latency_table.py`` wrote it (``port_latency.rst``) from run ``build/signoff/release`` on commit b808c3a (SIGNOFF PASS)
    :header-rows: 1
 
    * - Figure
@@ -130,8 +130,8 @@ the views are estimates there.
      - 16
      - 16
 
-The minimum and maximum are taken over the ten bench runs of the sign-off
-run, and each bound is a goal of the sign-off limits.
+The minimum and maximum are taken over the eleven bench runs of the
+sign-off run, and each bound is a goal of the sign-off limits.
 
 
 Hand-off folder
@@ -231,7 +231,7 @@ SPEF without one net), and it passes only when every one of them is stopped
 for its own reason. It took 194 s in CI on a clean clone of commit ab9d943,
 whose scripts are those of release 1.0.1.
 
-.. list-table:: Read-back checks, with run times in ``make signoff`` of release 1.0.1 (commit b9864d6)
+.. list-table:: Read-back checks, with run times in ``make signoff`` of release 1.1 (commit b808c3a)
    :header-rows: 1
 
    * - Check
@@ -244,24 +244,24 @@ whose scripts are those of release 1.0.1.
        routed DEF holds the components and pins that it states, and the
        macro has the die's size and every signal port of the DEF by name,
        direction, layer and shape, with ``VDD`` and ``VSS``
-     - 17 s
+     - 15 s
    * - Liberty, at SS and FF
      - OpenSTA
      - the view holds ``leeward_viu`` in the library of its corner, with
        every port of the routed netlist in the same direction
-     - 15 to 16 s
+     - 13 s
    * - SDC, both modes at SS and FF
      - OpenSTA
      - the SDC reads on the routed netlist and sources no file, every clock
        is propagated, and ``check_setup`` finds nothing but ``rst_n``
        without an input delay, which ``set_max_delay`` bounds
-     - 35 to 38 s each
+     - 41 to 49 s each
    * - SPEF
      - OpenSTA
      - every net of the routed netlist with a driver and a load is annotated
-     - 43 s
+     - 64 s
 
-All checks take about 4.3 min in one thread. With the flop views as the
+All checks take about 4.7 min in one thread. With the flop views as the
 platform ships them, OpenSTA passes no rising edge through a clock gate whose
 SE is held at 1, so in mode ``shift`` every register behind a gate would be
 left untimed. The checks read a copy of the flop views without the condition
@@ -347,14 +347,14 @@ registers. You balance the neighbours' clocks against it, and any skew
 between the block and a neighbour beyond the block's own uncertainty (27 ps
 for setup, 8 ps for hold) comes out of these budgets.
 
-The block meets hold at FF by +7.0 ps at its worst (``u_operand0``'s
-operand register along a scan path) and by +19.6 ps at the north inputs,
-+21.5 ps at the west inputs and +29.0 ps at the east outputs, in run
-``build/signoff/release`` of release 1.0.1. Flat timing of the block inside a top level reads a
-few picoseconds worse than the block alone, because the top's clock and the
-neighbours' wires add to both sides. Keep at least 7 ps of hold
-margin in the top level's own repair at the block's ports, and time the top
-flat with the block's SPEF before you sign it off.
+The block meets hold at FF by +7.2 ps at its worst (a scan path into the
+execute pipeline's pass register) and by +9.4 ps at the north inputs,
++11.6 ps at the west inputs and +35.3 ps at the east outputs, in run
+``build/signoff/release`` of release 1.1. Flat timing of the block inside a
+top level reads a few picoseconds worse than the block alone, because the
+top's clock and the neighbours' wires add to both sides. Keep at least 7 ps
+of hold margin in the top level's own repair at the block's ports, and time
+the top flat with the block's SPEF before you sign it off.
 
 The south ports are not part of the specification's budgets. The SDC takes
 ``scan_en`` at 300 ps outside, which leaves time for its buffer tree, and
@@ -385,8 +385,9 @@ timing in setup and 7.5 ps in hold, the other outputs and the inputs up to
 6.2 ps better in setup. Their clock-to-output arcs carried no derate, their
 extraction was the flow's own and not the sign-off run's, and they took no
 account of the lumped pin that a top level sees where flat timing sees the
-block's wires. The views of release 1.0.1 set each arc from flat timing at
-the ports' specified boundary, and every group agrees within 0.1 ps. Time
+block's wires. Since release 1.0.1 the views set each arc from flat timing
+at the ports' specified boundary, and on release 1.1 every group agrees
+within 0.2 ps. Time
 the top flat with the block's SPEF before sign-off, where its neighbours'
 clocks or its port drivers and loads differ from that boundary (see the
 known limitations).
@@ -405,10 +406,11 @@ clock.
 The block is timed in both modes at SS and at FF, and the core clock's
 1.1 GHz applies at SS.
 
-``clk`` drives one buffer, the root of the block's tree at the core centre,
-through a wire from the south pin. The pin loads the SoC's clock by 18.2 fF
-(Liberty view at SS). The figures below are those of ``make clock-report``
-in ``make signoff`` of release 1.0.1 (run ``build/signoff/release`` of ``make signoff`` on a clean clone of commit b9864d6), unchanged from release 1.0.
+``clk`` drives two root buffers beside the south pin, one for the register
+tree and one for the branch of the 32 register macro clock gates. The pin
+loads the SoC's clock by 6.9 fF (Liberty view at SS). The figures below are
+those of ``make clock-report`` in ``make signoff`` of release 1.1 (run
+``build/signoff/release`` on a clean clone of commit b808c3a).
 
 .. list-table:: Clock arrival at the registers, from ``clk``
    :header-rows: 1
@@ -419,15 +421,15 @@ in ``make signoff`` of release 1.0.1 (run ``build/signoff/release`` of ``make si
      - Port registers against the mean
      - Macro clock pins ahead of the mean
    * - SS
-     - 410.9 ps
-     - 19.9 ps
-     - -6.9 to +6.1 ps
-     - 127.7 ps
+     - 353.3 ps
+     - 16.4 ps
+     - -8.7 to +6.4 ps
+     - 160.1 ps
    * - FF
-     - 222.2 ps
-     - 14.4 ps
-     - -5.5 to +5.2 ps
-     - 69.8 ps
+     - 220.8 ps
+     - 13.7 ps
+     - -7.5 to +4.9 ps
+     - 85.8 ps
 
 The Liberty views carry the insertion delay in their arcs. Balance the
 neighbours' clocks to the mean insertion delay, since the port budgets count
@@ -538,16 +540,16 @@ Known limitations
   the block and in its Liberty views, are estimates.
 * Each macro is taken at 1.2 mW in the power and drop analysis, since its
   view has no power data. Power and IR drop are estimates.
-* The sign-off DRC deck ran on 268 of the die's 320 windows, over the
-  default draw of the sign-off run and 14 further draws, with no marker in a
-  judged rule. The other 52 windows, mostly along the die's top edge and in
-  the two macro rows, were not checked.
+* The sign-off DRC deck ran on 192 of the die's 320 windows, over the
+  default draw of the sign-off run and 4 further draws, with no marker in a
+  judged rule. The other 128 windows were not checked on this layout.
 * The Liberty views carry the block's derates. Do not derate the block's
   instance again at the top level.
 * The arcs of the Liberty views take the credit of the clock path that each
   port's register shares with the register from which the port budgets
-  count (up to 35.1 ps at SS and 26.8 ps at FF on this layout), as flat
-  timing of the block does. That credit holds where the neighbours' clocks
+  count, as flat timing of the block does. On release 1.0.1's layout that
+  credit reached 35.1 ps at SS and 26.8 ps at FF. It was not measured on
+  this layout. That credit holds where the neighbours' clocks
   are balanced to that register's arrival as the budgets assume. A top
   level whose neighbours are clocked so that none of the block's tree is
   common to a launch and its capture should take that credit back, or time
@@ -562,6 +564,7 @@ Known limitations
   proved for every power-up state. The chains are checked by the scan shift
   test on the routed netlist.
 
-The RTL is frozen, and the outline is fixed at 157.032 x 195.210 um (core
-152.712 x 190.890 um), as "Leeward-VIU implementation plan" derives it in
-section "Core".
+The outline is fixed at 157.032 x 195.210 um (core 152.712 x 190.890 um), as
+"Leeward-VIU implementation plan" derives it in section "Core". Since the
+RTL freeze, the RTL has changed only by the macro clock gates and the pair
+hold register's reload of release 1.1, and the ports stay as they were.

@@ -244,10 +244,15 @@ RTL and bench are the same, gave the same coverage and mutant figures. Three
 mutants of the new load buffer and pass logic, run by hand on copies of the
 RTL, survived the first version of the new runs and led to the stronger
 ``bursts``, ``overtake`` and ``pairs`` cases listed above. Those three were
-not kept. ``make review-mutants`` replays eight mutants written afterwards,
-seven that each undo one review-case fix and one that lets a half-width
-instruction start beside the other hart's withheld full-width second read.
-Each is caught by its directed run (see the table below).
+not kept. ``make review-mutants`` replays nine mutants written afterwards:
+seven that each undo one review-case fix, one that lets a half-width
+instruction start beside the other hart's withheld full-width second read,
+and one that drops the hold register's reload while a pair's second read is
+withheld. Each is caught by its directed run (see the table below). The
+whole sign-off run of release 1.1 (``build/signoff/release``, commit
+b808c3a, eleven runs) measured 424 of 424 lines and 248 of 248 branches and
+caught 28 of 30 mutants (one more proved equivalent) and 20 of 20 in control
+logic, with the first two survivors below.
 Over all draws four survivors remain, and no sequence of inputs makes an
 output of the block differ for any of them:
 

@@ -212,6 +212,17 @@ stock blocks break too, which the sign-off command counts apart and does not
 judge. The other windows were not checked on this layout. Each seeded run
 took 26 to 37 minutes.
 
+CI on a clean clone
+-------------------
+
+``bash .ci/run`` on a clean clone of ab7023c, with an empty home and only
+``PATH`` set, passed all 35 steps in 34 minutes (2,064 s), with two DRC
+draws beside it at low priority. The new steps ``reset_delay`` and
+``reset_delay_fault`` took 7 and 6 s. The longest steps were the review-case
+mutants (1,105 s, nine mutants now), the routing check (989 s), the layout
+checks (760 s), the early run (549 s) and the equivalence of the routed
+netlist (547 s).
+
 Not run
 -------
 

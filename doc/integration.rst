@@ -540,9 +540,9 @@ Known limitations
   the block and in its Liberty views, are estimates.
 * Each macro is taken at 1.2 mW in the power and drop analysis, since its
   view has no power data. Power and IR drop are estimates.
-* The sign-off DRC deck ran on 192 of the die's 320 windows, over the
-  default draw of the sign-off run and 4 further draws, with no marker in a
-  judged rule. The other 128 windows were not checked on this layout.
+* The sign-off DRC deck ran on 266 of the die's 320 windows, over the
+  default draw of the sign-off run and 14 further draws, with no marker in a
+  judged rule. The other 54 windows were not checked on this layout.
 * The Liberty views carry the block's derates. Do not derate the block's
   instance again at the top level.
 * The arcs of the Liberty views take the credit of the clock path that each

@@ -199,7 +199,8 @@ DRC draws
 The sign-off command's DRC deck runs on 64 of the die's 320 windows of
 10 um in each run, and ``--seed N`` draws others. On the layout of this
 release, ``signoff run signoff/leeward_viu.toml --only drc --seed N -j 3``
-ran for seeds 1 to 4 in the working tree at low priority, two at a time,
+ran for seeds 1 to 14 in the working tree at low priority, two to four at a
+time,
 each into its own ``--out`` (``build/signoff/drc_seedN``), and run
 ``release`` adds the default draw. ``scripts/drc_windows.py`` counted the
 windows:
@@ -209,8 +210,9 @@ windows:
 Every draw passed ``drc`` with no marker in a judged rule, and each held the
 GDS to the database. About 110,000 markers a draw lie in the 14 rules that
 stock blocks break too, which the sign-off command counts apart and does not
-judge. The other windows were not checked on this layout. Each seeded run
-took 26 to 37 minutes.
+judge. The 54 windows that no draw took were not checked on this layout;
+the draws came to them ever more slowly (2 to 8 new windows a draw from
+seed 8 on). Each seeded run took 26 to 41 minutes.
 
 CI on a clean clone
 -------------------

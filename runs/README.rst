@@ -206,6 +206,6 @@ file named in the last column.
      - 0
      - +7.2 (sign-off, FF)
      - 26 tracks at global route
-     - 0 in 192 windows
+     - 0 in 266 windows
      - 15,296
      - ``014_release_1_1.rst``
